@@ -1,0 +1,2 @@
+// Forwarding buffer depth, at least the latency plus one
+`define IFMA_FWD_DEPTH 8
