@@ -1,0 +1,153 @@
+=============
+Design review
+=============
+
+The plan was reviewed before any design work by reviewers who had no part in it
+and saw only the requirements and the plan. They worked concrete cases through
+it (area and pin counts against the floorplan, timing budgets across boundaries
+and corners, the clock and power plans, and the design's own hazards) and
+reported only faults they could show with a failing case. F1 came from a second
+review of the plan. Every fix is now part of the specification. The ``+test=``
+names are runs of the top-level testbench, and the scripts named are the
+project's own.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R1
+     - Forwarding entries stayed live on a timer, and issue stalled when every
+       entry was live. With ``FWD_DEPTH`` 8 and independent ops rotating over 12
+       or 16 tags every op missed, and the unit ran at 8/11 ops per cycle (4/11
+       at depth 4). The power virus, with two tags, still printed 1.0.
+     - Serious
+     - Entries are replaced least recently written, never on a timer, and
+       ``FWD_DEPTH`` must be at least the latency plus one, so the unit never
+       stalls for forwarding. The spine result register was dropped to bring the
+       latency to 7, so the planned depth of 8 holds.
+     - ``+test=rotating_tags`` (at least 12 rotating tags, independent and
+       dependent, must print ``ops_per_cycle`` 1.0), ``+test=power_virus``, and
+       the depth rule in the specification
+   * - R2
+     - Under the timer scheme, an op caught in the skid entry, or held on the
+       pins with operands read earlier, could find its producer's entry freed
+       and reused, and added its product to a stale accumulator.
+     - Serious
+     - Entries are replaced only by newer tags, and nothing is looked up while
+       ops wait under the hold, so an accepted op always finds a producer that is
+       still in flight.
+     - ``+test=issue_hold``, with dependent ops in the port, skid and issue
+       registers and ``op_valid`` held high against a low ``op_ready``
+   * - R3
+     - A lane disabled for part of a chain kept its old carry-save sum, and the
+       first op after re-enabling added to it instead of to zero. A masked
+       element's gated multiplier register kept the previous operand, and the
+       merge added a stale product.
+     - Serious
+     - Each entry keeps a written-lanes mask, and a forwarded hit in a lane whose
+       bit is clear takes a zero accumulator. A masked element's product half,
+       correction and carry-in are forced to zero at the merge.
+     - ``+test=lanes_masks``, which disables and re-enables a lane in mid-chain,
+       also across an AXI reset, and mixes masks with forwarding hits
+   * - R4
+     - A single 52-bit carry network could not form the carry out of bits
+       103:52, so a high half whose sum and carry vectors overflowed came out one
+       too low.
+     - Serious
+     - Two carry networks give c52 and c104. The high half takes c52 as the
+       merge's carry-in and is corrected on c104, and the low half is corrected
+       on c52.
+     - ``tb/ifma_model_check.sv`` against plain integer products, and
+       ``+test=corners`` (all ones, carries across bit 52, both halves)
+   * - R5
+     - A stage gated by its incoming valid never cleared its own valid after a
+       bubble, so ops were duplicated. A valid bit behind a gate that was closed
+       during reset stayed X or 1 after it.
+     - Serious
+     - Every valid bit and every flop with a reset is on an ungated clock, and
+       clock gates cover payload registers only.
+     - ``+test=bubbles`` (a bubble after every op), ``+test=reset_lengths``
+       from a random start state, and the four-state reset simulation
+   * - R6
+     - The registered reset left ``op_ready``, the AXI ready signals,
+       ``axi_bvalid`` and ``axi_rvalid`` high for one cycle after the reset was
+       sampled, so a transfer completed into logic that was being reset.
+     - Serious
+     - Each of these outputs is the AND of its flop and the inverted registered
+       reset.
+     - ``+test=reset_handshake``, which asserts each reset in every cycle of an
+       op handshake and of an AXI transfer, and ``+test=reset_lengths``
+   * - R7
+     - The tile was sized without scan flops, taps or repair growth. An 85 um
+       tile at 52% fitted the synthesized area, but the swap to scan flops and
+       the taps took the placed tile to about 55%.
+     - Serious
+     - Utilization is measured at global placement with scan flops, clock gates
+       and taps, the core is sized from that area, and the outline grows to about
+       400 x 220 um.
+     - Floorplan check in CI, which fails outside 52% plus or minus one point
+   * - R8
+     - The tile's IR run fed its M6 pins along their whole length, and the top
+       saw the tile only as current at its landings, so the M6 run between
+       landings was in neither level's share.
+     - Serious
+     - The M7 strap pitch divides the column pitch, the tile's M6 straps are
+       symmetric about its centre line, and the tile's own run is fed at exactly
+       the landing points.
+     - The tile's sign-off IR run with those sources, and the per-instance drop
+       script, which adds both levels at 1.25 times the power
+   * - R9
+     - A completed-op count or sticky flag on ``axi_clk`` sampled ``clk`` events
+       on every other edge and lost the rest.
+     - Minor
+     - Such counters and flags are ``clk`` flops, cleared only by the registered
+       AXI reset and read over the synchronous path.
+     - ``+test=axi_registers``, which checks the op count after a full-rate run
+       and a one-cycle event in each ``clk`` phase
+   * - R10
+     - There was no alignment budget between the two clock pins, although the
+       external divider adds its own delay to ``axi_clk``.
+     - Minor
+     - The specification sets a window of 30 ps between the rising edges at the
+       two pins, modelled as source latency on ``axi_clk``.
+     - Sign-off timing with that latency at both corners
+   * - R11
+     - With ``scan_en`` held at 1 in the flow, OpenSTA passed no clock edge
+       through the ASAP7 gating cell, so the shift paths behind the gates went
+       unrepaired.
+     - Minor
+     - The flow's constraints leave ``scan_en`` free, and the case values belong
+       to the sign-off modes only.
+     - Hold in the ``shift`` mode of every sign-off run, and the scan shift
+       simulation
+   * - R12
+     - The SLVT share counted over both levels hid a tile above 28%.
+     - Minor
+     - The share is held at each level.
+     - The SLVT script, per level
+   * - R13
+     - The locked cell ceiling, at twice the estimate, lets a level of up to
+       three times the estimate pass the size check.
+     - Minor
+     - Not changed. The ceiling only guards against a runaway synthesis, since
+       synthesis settings alone move the count by half.
+     - The cell report, against the planned 28,000 and 15,000 cells
+   * - F1
+     - Register 5 holds 0. Op A on tag 5 adds 10 and leaves 10 in its entry. Long
+       after A has finished, another instruction, or the core's other IFMA unit,
+       writes 0 to register 5. Op B on tag 5 with a product half of 3 arrives
+       with the correct 0 on its port, hits A's old entry and returns 13 instead
+       of 3.
+     - Serious
+     - The scheduler sets the new input ``op_forward`` only when the newest
+       value of the register is still in flight in this unit. A hit forwards
+       from the entry only when it is 1, and otherwise takes the port value and
+       rewrites the entry.
+     - ``+test=external_writes``, in which other instructions also write the
+       bench's register file and the bench sets ``op_forward`` from its own
+       record of ops in flight
