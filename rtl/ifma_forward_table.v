@@ -29,6 +29,7 @@ module ifma_forward_table #(
   reg  [3:0]                     write_index;
   reg  [7:0]                     hit_written;
   integer k;
+  integer n;
 
   genvar i;
   genvar j;
@@ -86,13 +87,15 @@ module ifma_forward_table #(
       entry_valid <= entry_valid | write_select;
   end
 
-  always @(posedge clk) begin
-    for (k = 0; k < FWD_DEPTH; k = k + 1)
-      if (allocate & write_select[k]) begin
-        entry_tag[8*k +: 8] <= lookup_tag;
-        entry_written[8*k +: 8] <= lane_enable;
-      end
-  end
+  generate
+    for (i = 0; i < FWD_DEPTH; i = i + 1) begin : entry
+      always @(posedge clk)
+        if (allocate & write_select[i]) begin
+          entry_tag[8*i +: 8] <= lookup_tag;
+          entry_written[8*i +: 8] <= lane_enable;
+        end
+    end
+  endgenerate
 
   // Issue register fields
   always @(posedge clk)
@@ -105,8 +108,8 @@ module ifma_forward_table #(
   // Entries in use
   always @* begin
     entries_in_use = 4'd0;
-    for (k = 0; k < FWD_DEPTH; k = k + 1)
-      entries_in_use = entries_in_use + {3'd0, entry_valid[k]};
+    for (n = 0; n < FWD_DEPTH; n = n + 1)
+      entries_in_use = entries_in_use + {3'd0, entry_valid[n]};
   end
 
 endmodule
