@@ -1,9 +1,9 @@
-// Kogge-Stone carry-propagate adder, modulo 2^WIDTH
+// Kogge-Stone carry-propagate adder on bit generate and propagate, modulo 2^WIDTH
 module ifma_adder #(
   parameter WIDTH = 64
 ) (
-  input  [WIDTH-1:0] a,
-  input  [WIDTH-1:0] b,
+  input  [WIDTH-2:0] bit_generate,
+  input  [WIDTH-1:0] bit_propagate,
   output [WIDTH-1:0] sum
 );
 
@@ -23,11 +23,8 @@ module ifma_adder #(
   endfunction
 
   // Only the carries into bits WIDTH-1:1 are needed, so the prefix covers
-  // bits WIDTH-2:0.
+  // bits WIDTH-2:0 and the top bit has no generate input.
   localparam LEVELS = level_count(WIDTH - 1);
-
-  wire [WIDTH-1:0] bit_generate = a & b;
-  wire [WIDTH-1:0] bit_propagate = a ^ b;
 
   // Level k holds the group from bit i down to bit i-2^k+1, or to bit 0 where
   // that is lower. Group propagate is kept only where a later level reads it.

@@ -104,11 +104,12 @@ module ifma_lane #(
     .rows         (partial_products)
   );
 
-  // First four levels, 27 rows to 6
+  // First three levels, 27 rows to 8
+  // Booth selection takes about as long as one level, so this stage does one
+  // level fewer than the next.
   wire [18*PRODUCT_WIDTH-1:0] level1_rows;
   wire [12*PRODUCT_WIDTH-1:0] level2_rows;
   wire [8*PRODUCT_WIDTH-1:0]  level3_rows;
-  wire [6*PRODUCT_WIDTH-1:0]  level4_rows;
 
   ifma_compressor_level #(
     .WIDTH  (PRODUCT_WIDTH),
@@ -134,14 +135,6 @@ module ifma_lane #(
     .rows_out (level3_rows)
   );
 
-  ifma_compressor_level #(
-    .WIDTH  (PRODUCT_WIDTH),
-    .INPUTS (8)
-  ) u_level4 (
-    .rows_in  (level3_rows),
-    .rows_out (level4_rows)
-  );
-
   // Array registers
   wire array_clock;
 
@@ -153,7 +146,7 @@ module ifma_lane #(
   reg                         array_acc_zero;
   reg [3:0]                   array_entry;
   reg [63:0]                  array_accumulator;
-  reg [6*PRODUCT_WIDTH-1:0]   array_rows;
+  reg [8*PRODUCT_WIDTH-1:0]   array_rows;
 
   ifma_clock_gate u_array_gate (
     .clk         (clk),
@@ -174,19 +167,28 @@ module ifma_lane #(
     array_acc_zero <= input_acc_zero;
     array_entry <= input_entry;
     array_accumulator <= input_accumulator;
-    array_rows <= level4_rows;
+    array_rows <= level3_rows;
   end
 
-  // Last three levels, 6 rows to sum and carry
+  // Last four levels, 8 rows to sum and carry
+  wire [6*PRODUCT_WIDTH-1:0] level4_rows;
   wire [4*PRODUCT_WIDTH-1:0] level5_rows;
   wire [3*PRODUCT_WIDTH-1:0] level6_rows;
   wire [2*PRODUCT_WIDTH-1:0] level7_rows;
 
   ifma_compressor_level #(
     .WIDTH  (PRODUCT_WIDTH),
+    .INPUTS (8)
+  ) u_level4 (
+    .rows_in  (array_rows),
+    .rows_out (level4_rows)
+  );
+
+  ifma_compressor_level #(
+    .WIDTH  (PRODUCT_WIDTH),
     .INPUTS (6)
   ) u_level5 (
-    .rows_in  (array_rows),
+    .rows_in  (level4_rows),
     .rows_out (level5_rows)
   );
 
@@ -349,8 +351,8 @@ module ifma_lane #(
 
   reg        merge_valid;
   reg        merge_lane_valid;
-  reg [63:0] merge_sum;
-  reg [63:0] merge_carry;
+  reg [62:0] merge_generate;
+  reg [63:0] merge_propagate;
 
   ifma_clock_gate u_merge_gate (
     .clk         (clk),
@@ -364,9 +366,12 @@ module ifma_lane #(
     merge_lane_valid <= half_lane_valid;
   end
 
+  // The merge register holds the adder's bit generate and propagate rather
+  // than the merged pair. Forming them here, where the merge stage has time to
+  // spare, takes a gate off the adder stage.
   always @(posedge merge_clock) begin
-    merge_sum <= merged_sum;
-    merge_carry <= merged_carry;
+    merge_generate <= merged_sum[62:0] & merged_carry[62:0];
+    merge_propagate <= merged_sum ^ merged_carry;
   end
 
   // Final add into the output register
@@ -376,9 +381,9 @@ module ifma_lane #(
   ifma_adder #(
     .WIDTH (64)
   ) u_adder (
-    .a   (merge_sum),
-    .b   (merge_carry),
-    .sum (total)
+    .bit_generate  (merge_generate),
+    .bit_propagate (merge_propagate),
+    .sum           (total)
   );
 
   // The output register loads on every op, so a disabled lane returns zero
