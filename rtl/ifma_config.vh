@@ -1,2 +1,2 @@
 // Forwarding buffer depth, at least the latency plus one
-`define IFMA_FWD_DEPTH 8
+`define IFMA_FWD_DEPTH 12
