@@ -25,7 +25,7 @@ module ifma_merge (
   wire [63:0] partial_sum;
   wire [63:0] partial_carry;
 
-  // The entry carry enters at the second row to keep the forwarding loop short
+  // Product pair and accumulator sum first, accumulator carry second
   ifma_csa_row #(
     .WIDTH (64)
   ) u_first_row (
