@@ -1,0 +1,21 @@
+# Mullingar-IFMA build
+SHELL := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+.DEFAULT_GOAL := help
+
+YOSYS ?= yosys
+OPENROAD ?= openroad
+
+# A stage reruns when the content of its inputs changes. Its stamp is named by a
+# hash of those files and of the key of the stage before it, so file dates never
+# matter and a build folder from another checkout is reused where it still fits.
+stage_key = $(firstword $(shell { echo '$(1)'; cat $(2); } 2>&1 | sha1sum))
+
+help:
+	@echo "make synth-LEVEL floorplan-LEVEL global-place-LEVEL repair-LEVEL place-LEVEL"
+	@echo "make check-design-LEVEL check-floorplan-LEVEL picture-LEVEL ci-LEVEL clean-LEVEL"
+
+.PHONY: help
+
+include flow/ifma_lane/block.mk
+-include flow/ifma/block.mk

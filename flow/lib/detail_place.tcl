@@ -1,0 +1,14 @@
+# Detailed placement stage
+source flow/lib/design.tcl
+source flow/lib/checks.tcl
+source flow/lib/reports.tcl
+load_design 3_2_repair.odb
+
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+estimate_parasitics -placement
+
+report_utilization $build_dir/reports/place_utilization.txt
+report_placed_timing $build_dir/reports/place_timing.txt
+save_design 3_place.odb

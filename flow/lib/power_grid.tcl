@@ -1,0 +1,3 @@
+# Supply connections and the grid that the level's floorplan defined
+global_connect
+pdngen
