@@ -66,6 +66,8 @@ package ifma_model_pkg;
     logic [511:0] value[];
     longint stamp[];
     longint writes;
+    bit last_hit;
+    logic [7:0] last_zero_lanes;
 
     function new(int size = `IFMA_FWD_DEPTH);
       depth = size;
@@ -130,6 +132,8 @@ package ifma_model_pkg;
       if (!hit)
         entry = victim();
 
+      last_hit = hit;
+      last_zero_lanes = (hit && forward) ? ~written[entry] : 8'd0;
       for (int e = 0; e < LANES; e++) begin
         if (hit && forward)
           source[64*e +: 64] = written[entry][e] ? value[entry][64*e +: 64] : 64'd0;

@@ -6,7 +6,6 @@ module ifma_tb;
 
   localparam int MAX_EDGES = 30000;
   localparam int ERROR_LIMIT = 20;
-  localparam int HELD_SLACK = 4;
   localparam int DEPTH = `IFMA_FWD_DEPTH;
 
   localparam logic [7:0] ID_OFFSET = 8'h00;
@@ -139,7 +138,6 @@ module ifma_tb;
   bit axi_reset_history [MAX_EDGES + 8];
   logic [7:0] lane_history [MAX_EDGES + 8];
   bit hold_history [MAX_EDGES + 8];
-  bit uncertain_history [MAX_EDGES + 8];
 
   logic [511:0] registers [256];
   logic [511:0] sequential [256];
@@ -154,16 +152,29 @@ module ifma_tb;
   logic [7:0] write_tag = '0;
   logic [511:0] write_value = '0;
   int random_write_percent = 0;
+  int waiting_change_percent = 0;
+  bit presented_last = 0;
   logic [7:0] random_write_tags [$];
 
   flight_t in_flight [$];
   int last_departure = 0;
+  int entry_edge [256];
+  int last_drop_edge = 0;
   int last_accept_edge = 0;
   int last_result_edge = 0;
   int accepted_count = 0;
   int result_count = 0;
   int dropped_count = 0;
   int external_write_count = 0;
+
+  // forwarding cases seen
+  int hit_forward_count = 0;
+  int hit_port_count = 0;
+  int miss_count = 0;
+  int miss_forward_count = 0;
+  int zero_lane_count = 0;
+  int masked_hit_count = 0;
+  int most_waiting = 0;
 
   bit measuring = 0;
   int measure_valid = 0;
@@ -173,7 +184,6 @@ module ifma_tb;
   logic [7:0] lane_enable_now = 8'hFF;
   bit hold_now = 0;
   logic [31:0] op_count_model = '0;
-  int write_policy = -1;
   bit aw_taken = 0;
   bit w_taken = 0;
   int both_edge = 0;
@@ -215,6 +225,9 @@ module ifma_tb;
     finished = 1;
     $display("ops accepted %0d, results %0d, dropped by reset %0d, external writes %0d",
              accepted_count, result_count, dropped_count, external_write_count);
+    $display("forwarding: %0d hits forwarded, %0d hits from the port, %0d misses (%0d with op_forward), %0d zeroed lanes, %0d masked hits; at most %0d ops waiting under hold",
+             hit_forward_count, hit_port_count, miss_count, miss_forward_count, zero_lane_count,
+             masked_hit_count, most_waiting);
     $display("FIGURE cycles %0d", edge_count);
     if (errors == 0) begin
       $display("BENCH PASS");
@@ -362,6 +375,7 @@ module ifma_tb;
   always @(negedge clk) begin
     stimulus_t item;
     logic [7:0] tag;
+    bit withdraw;
 
     if (presenting && accepted_last)
       presenting = 0;
@@ -387,8 +401,22 @@ module ifma_tb;
       endcase
     end
 
+    // A waiting op may be withdrawn for a cycle or changed, since only the accepted payload counts.
+    withdraw = 0;
+    if (presenting && presented_last && !accepted_last && $urandom % 100 < waiting_change_percent) begin
+      if ($urandom % 2)
+        withdraw = 1;
+      else begin
+        current.high = 1'($urandom);
+        current.mask = random_mask();
+        current.multiplicand = random_operand(0);
+        current.multiplier = random_operand(0);
+      end
+    end
+
     // Operands are read again in every cycle the op waits, so they match op_forward when it is taken.
-    if (presenting) begin
+    presented_last = presenting && !withdraw;
+    if (presenting && !withdraw) begin
       op_valid = 1;
       op_tag = current.tag;
       op_high = current.high;
@@ -643,8 +671,8 @@ module ifma_tb;
     return 0;
   endfunction
 
-  // Greedy issue edge: no earlier than one edge after the port register, after the op before it,
-  // and never at an edge where the hold is in effect.
+  // Ops leave the issue register in order, one per edge, at the first edge after the port register
+  // at which the hold is not in effect. Each enters it when the op before it leaves.
   function automatic int departure_edge(flight_t op, int limit);
     int departure;
     departure = op.accepted + 2;
@@ -658,33 +686,33 @@ module ifma_tb;
   function automatic void take_result(int n);
     flight_t op;
     int departure;
-    bit held;
+    int entry;
     logic [7:0] lanes;
-    bit ambiguous;
     logic [511:0] expected;
     logic [511:0] in_order;
 
     op = in_flight.pop_front();
     departure = departure_edge(op, n);
-    held = departure != op.accepted + 2;
-    if (!held && n != op.accepted + 8)
-      fail($sformatf("op accepted at edge %0d (tag %0d) returned at edge %0d, expected the cycle after edge %0d",
-                     op.accepted, op.tag, n - 1, op.accepted + 7));
-    else if (held && (n < departure + 6 || n > departure + 6 + HELD_SLACK))
-      fail($sformatf("held op accepted at edge %0d returned after edge %0d, issue possible from edge %0d",
-                     op.accepted, n - 1, departure));
+    entry = op.accepted + 1;
+    if (last_departure > entry)
+      entry = last_departure;
+    if (n != departure + 6)
+      fail($sformatf("op accepted at edge %0d (tag %0d) returned in the cycle after edge %0d, expected after edge %0d",
+                     op.accepted, op.tag, n - 1, departure + 5));
     last_departure = n - 6;
-
-    lanes = lane_history[op.accepted + 1];
-    ambiguous = 0;
-    for (int m = op.accepted + 1; m <= n - 7; m++)
-      if (lane_history[m] != lanes || uncertain_history[m])
-        ambiguous = 1;
-    if (ambiguous)
-      fail($sformatf("bench: LANE_ENABLE changed while the op accepted at edge %0d waited", op.accepted));
+    lanes = lane_history[entry];
 
     expected = table_model.issue(op.tag, op.forward, op.high, op.mask, lanes, op.multiplicand,
                                  op.multiplier, op.accumulator);
+    if (table_model.last_hit) begin
+      hit_forward_count += op.forward;
+      hit_port_count += !op.forward;
+      masked_hit_count += op.forward && op.mask != 8'hFF;
+    end else begin
+      miss_count++;
+      miss_forward_count += op.forward;
+    end
+    zero_lane_count += $countones(table_model.last_zero_lanes & lanes);
     if (result_tag !== op.tag)
       fail($sformatf("result_tag %0d, expected %0d (op accepted at edge %0d)", result_tag, op.tag, op.accepted));
     if (result_data !== expected)
@@ -711,7 +739,7 @@ module ifma_tb;
       return;
     op = in_flight[0];
     departure = departure_edge(op, n - 1);
-    deadline = departure == op.accepted + 2 ? op.accepted + 8 : departure + 6 + HELD_SLACK;
+    deadline = departure + 6;
     if (n >= deadline) begin
       fail($sformatf("no result for the op accepted at edge %0d (tag %0d)", op.accepted, op.tag));
       void'(in_flight.pop_front());
@@ -720,8 +748,10 @@ module ifma_tb;
     end
   endfunction
 
-  function automatic void drop_in_flight();
+  function automatic void drop_in_flight(int n);
     flight_t op;
+    if (in_flight.size() != 0)
+      last_drop_edge = n;
     while (in_flight.size() != 0) begin
       op = in_flight.pop_front();
       pending[op.tag]--;
@@ -731,11 +761,25 @@ module ifma_tb;
     last_departure = 0;
   endfunction
 
-  function automatic bit quiet_before(int n, int span);
-    for (int m = n - span; m < n; m++)
-      if (m < 1 || hold_history[m] || core_reset_history[m] || axi_reset_history[m])
-        return 0;
-    return 1;
+  // Ops that cannot have left the issue register by this edge, held ones included
+  function automatic void count_waiting(int n);
+    int departure;
+    int previous;
+    int waiting;
+    previous = last_departure;
+    waiting = 0;
+    foreach (in_flight[i]) begin
+      departure = in_flight[i].accepted + 2;
+      if (previous + 1 > departure)
+        departure = previous + 1;
+      while (departure <= n && hold_history[departure])
+        departure++;
+      if (departure > n)
+        waiting++;
+      previous = departure;
+    end
+    if (waiting > most_waiting)
+      most_waiting = waiting;
   endfunction
 
   function automatic void core_monitor(int n);
@@ -757,10 +801,13 @@ module ifma_tb;
       fail("op_ready high while the registered core reset is high");
     if (axi_armed && hold_history[n - 1] && op_ready)
       fail("op_ready high while the issue hold is in effect");
-    if (axi_armed && !reset_before && core_reset_history[n - 1] && !hold_history[n - 1] && !op_ready)
-      fail("op_ready low in the first cycle after the core reset");
-    if (axi_armed && !reset_before && !op_ready && quiet_before(n, 6))
-      fail("op_ready low with neither reset nor hold");
+    if (axi_armed && !reset_before && !hold_history[n - 1] && !op_ready)
+      fail(core_reset_history[n - 1] ? "op_ready low in the first cycle after the core reset"
+                                     : "op_ready low with neither reset nor hold");
+
+    if (reset_before)
+      foreach (entry_edge[t])
+        entry_edge[t] = 0;
 
     // acceptance
     accepted = op_valid && op_ready;
@@ -776,6 +823,8 @@ module ifma_tb;
       op.accepted = n;
       in_flight.push_back(op);
       pending[op_tag]++;
+      if (entry_edge[op_tag] == 0)
+        entry_edge[op_tag] = n + 1;
       accepted_count++;
       last_accept_edge = n;
     end
@@ -791,11 +840,13 @@ module ifma_tb;
         fail($sformatf("result_valid with no op in flight (tag %0d)", result_tag));
       else
         take_result(n);
-    end else if (!drop_edge) begin
+    end else begin
       check_overdue(n);
     end
     if (drop_edge)
-      drop_in_flight();
+      drop_in_flight(n);
+    if (hold_history[n])
+      count_waiting(n);
 
     // register writes by other instructions
     if (write_now) begin
@@ -821,12 +872,8 @@ module ifma_tb;
     if (!axi_armed || axi_reset_history[n] || !axi_bvalid || b_waiting || !(aw_taken && w_taken))
       return;
     written = n - 2;
-    if (written != both_edge && written != both_edge + 2)
-      fail($sformatf("bvalid rose after edge %0d, the write was complete at edge %0d", written, both_edge));
-    else if (write_policy < 0)
-      write_policy = (written - both_edge) / 2;
-    else if (write_policy != (written - both_edge) / 2)
-      fail("writes take effect at different edges");
+    if (written != both_edge)
+      fail($sformatf("bvalid rose after edge %0d, expected after edge %0d, where the write completed", written, both_edge));
     apply_write(write_address, write_data, write_strobe);
     lane_history[n - 1] = lane_enable_now;
     hold_history[n - 1] = hold_now;
@@ -841,50 +888,46 @@ module ifma_tb;
     expected_rdata = '0;
     case (address[7:2])
       6'd0: expected_rdata = ID_VALUE;
-      6'd1: begin
-        expected_rdata = {24'd0, lane_history[n]};
-        if (uncertain_history[n])
-          expected_rmask = '0;
-      end
-      6'd2: begin
-        expected_rdata = {31'd0, hold_history[n]};
-        if (uncertain_history[n])
-          expected_rmask = '0;
-      end
+      6'd1: expected_rdata = {24'd0, lane_history[n]};
+      6'd2: expected_rdata = {31'd0, hold_history[n]};
       6'd3: begin
-        // busy and entries are judged only where the pipeline state is certain
-        expected_rmask = 32'hFFFF_F0FE;
-        busy = 0;
+        // Busy is unknown just before the edge that drops ops for a core reset, and entries
+        // only while held ops may still enter the issue register.
+        busy = last_result_edge == n;
         foreach (in_flight[i])
           if (in_flight[i].accepted < n)
             busy = 1;
-        if (busy && !core_reset_history[n]) begin
-          expected_rmask[0] = 1;
-          expected_rdata[0] = 1;
-        end else if (in_flight.size() == 0 && last_accept_edge < n - 10 && last_result_edge < n - 2 &&
-                     core_reset_history[n] == core_reset_history[n - 3] &&
-                     core_reset_history[n] == core_reset_history[n - 1] &&
-                     core_reset_history[n] == core_reset_history[n - 2]) begin
-          expected_rmask[11:8] = 4'hF;
-          expected_rmask[0] = 1;
-          expected_rdata[11:8] = core_reset_history[n] ? 4'd0 : 4'(table_model.entries_in_use());
-        end
+        expected_rdata[0] = busy;
+        if (last_drop_edge == n)
+          expected_rmask[0] = 0;
+        expected_rdata[11:8] = 4'(entries_in_use(n));
+        for (int m = n - 12; m <= n; m++)
+          if (m > 0 && hold_history[m])
+            expected_rmask[11:8] = 4'h0;
       end
       6'd4: expected_rdata = op_count_model;
       default: expected_rresp = SLVERR;
     endcase
   endfunction
 
+  function automatic int entries_in_use(int n);
+    int count;
+    count = 0;
+    foreach (entry_edge[t])
+      if (entry_edge[t] != 0 && entry_edge[t] < n)
+        count++;
+    return count < DEPTH ? count : DEPTH;
+  endfunction
+
+  // A write completed at the edge that first sampled the reset has taken effect, and its
+  // response is lost, so it stands in the history until the registers reset at this edge.
   function automatic void axi_abandon(int n);
-    logic [7:0] lanes_before;
-    bit hold_before;
-    lanes_before = lane_enable_now;
-    hold_before = hold_now;
     if (aw_taken && w_taken && !b_waiting) begin
       apply_write(write_address, write_data, write_strobe);
-      if (lane_enable_now != lanes_before || hold_now != hold_before)
-        for (int m = both_edge + 1; m <= n; m++)
-          uncertain_history[m] = 1;
+      for (int m = both_edge + 1; m <= n; m++) begin
+        lane_history[m] = lane_enable_now;
+        hold_history[m] = hold_now;
+      end
     end
     aw_taken = 0;
     w_taken = 0;
@@ -921,6 +964,10 @@ module ifma_tb;
     aw_busy = aw_taken;
     w_busy = w_taken;
     ar_busy = ar_taken;
+    if (axi_awready == aw_busy || axi_wready == w_busy || axi_arready == ar_busy)
+      fail($sformatf("AXI readies aw %b w %b ar %b with a write address %0s, write data %0s and a read %0s outstanding",
+                     axi_awready, axi_wready, axi_arready, aw_busy ? "" : "not", w_busy ? "" : "not",
+                     ar_busy ? "" : "not"));
 
     // write response
     if (axi_bvalid) begin
@@ -941,7 +988,7 @@ module ifma_tb;
     end else if (b_waiting) begin
       fail("bvalid fell before the B handshake");
     end
-    if (aw_taken && w_taken && !b_waiting && n > both_edge + 4 && !response_timeout_reported) begin
+    if (aw_taken && w_taken && !b_waiting && n >= both_edge + 2 && !response_timeout_reported) begin
       fail("no write response");
       response_timeout_reported = 1;
     end
@@ -989,8 +1036,8 @@ module ifma_tb;
     end else if (r_seen) begin
       fail("rvalid fell before the R handshake");
     end
-    if (ar_taken && !r_seen && n == ar_edge + 6)
-      fail("no read response");
+    if (ar_taken && !r_seen && n == ar_edge + 2)
+      fail("rvalid did not rise in the cycle after the AR transfer");
 
     // read address
     if (axi_arvalid && axi_arready) begin
@@ -1014,7 +1061,6 @@ module ifma_tb;
     last_edge_axi = axi_clk;
     core_reset_history[n] = core_reset_q;
     axi_reset_history[n] = axi_reset_q;
-    uncertain_history[n] = 0;
 
     if (last_edge_axi)
       axi_learn_write(n);
@@ -1206,16 +1252,21 @@ module ifma_tb;
       send_op($urandom % 2 ? tags[$urandom % 2] : tags[2 + $urandom % 10], 1'($urandom), random_mask());
     end
 
-    // hold pulses in mid-chain
+    // hold pulses in mid-chain, some with LANE_ENABLE written while ops wait
+    waiting_change_percent = 20;
     for (int k = 0; k < 12; k++) begin
       wait_cycles(15 + $urandom % 40);
       axi_write(CONTROL_OFFSET, 32'd1);
       wait_cycles(1 + $urandom % 24);
       if (k % 3 == 0)
         axi_peek(STATUS_OFFSET);
+      if (k % 4 == 1)
+        axi_write(LANE_ENABLE_OFFSET, $urandom);
       axi_write(CONTROL_OFFSET, 32'd0);
     end
     drain();
+    waiting_change_percent = 0;
+    axi_write(LANE_ENABLE_OFFSET, 32'hFF);
 
     // hold set while idle, ops waiting on the pins
     axi_write(CONTROL_OFFSET, 32'd1);
@@ -1516,10 +1567,11 @@ module ifma_tb;
     axi_write(CONTROL_OFFSET, 32'd0);
     drain();
 
-    // AXI reset releases the hold
+    // AXI reset releases the hold and brings every lane back
     send_traffic(60, tags);
     wait_cycles(10);
     axi_write(CONTROL_OFFSET, 32'd1);
+    axi_write(LANE_ENABLE_OFFSET, {24'd0, random_lanes()});
     wait_cycles(8);
     axi_reset();
     drain();
@@ -1779,23 +1831,32 @@ module ifma_tb;
       send_op($urandom % 2 ? tags[$urandom % 3] : tags[$urandom % 20], 1'($urandom), random_mask());
     end
 
-    // register traffic between the ops; LANE_ENABLE never moves while a held op waits
-    for (int k = 0; k < 16; k++) begin
-      wait_cycles(20 + $urandom % 40);
-      case ($urandom % 4)
+    // register traffic between the ops
+    waiting_change_percent = 15;
+    for (int k = 0; k < 24; k++) begin
+      wait_cycles(10 + $urandom % 40);
+      case ($urandom % 5)
         0: axi_write(LANE_ENABLE_OFFSET, $urandom);
         1: begin
           axi_write(CONTROL_OFFSET, 32'd1);
           wait_cycles($urandom % 20);
+          if ($urandom % 2)
+            axi_write(LANE_ENABLE_OFFSET, $urandom);
           axi_write(CONTROL_OFFSET, 32'd0);
-          wait_cycles(16);
         end
         2: axi_peek(STATUS_OFFSET);
+        3: axi_peek(LANE_ENABLE_OFFSET);
         default: axi_peek(OP_COUNT_OFFSET);
       endcase
     end
     drain();
+    waiting_change_percent = 0;
     random_write_percent = 0;
+  endtask
+
+  task automatic require(bit condition, string what);
+    if (!condition)
+      fail($sformatf("the run never reached %s", what));
   endtask
 
   // Test selection
@@ -1812,13 +1873,13 @@ module ifma_tb;
       registers[r] = random_wide();
       sequential[r] = registers[r];
       pending[r] = 0;
+      entry_edge[r] = 0;
     end
     for (int m = 0; m < MAX_EDGES + 8; m++) begin
       core_reset_history[m] = 0;
       axi_reset_history[m] = 0;
       lane_history[m] = 8'hFF;
       hold_history[m] = 0;
-      uncertain_history[m] = 0;
     end
 
     // both resets from time zero
@@ -1844,6 +1905,15 @@ module ifma_tb;
     endcase
 
     drain();
+    case (test)
+      "power_virus": require(hit_forward_count >= 2000, "forwarded hits on every op");
+      "rotating_tags": require(hit_forward_count > 0 && hit_port_count > 0 && miss_count > 0, "hits and misses");
+      "issue_hold": require(most_waiting >= 3, "ops in the port, skid and issue registers at once");
+      "lanes_masks": require(zero_lane_count > 0 && masked_hit_count > 0, "zeroed lanes and masked hits");
+      "reset_handshake": require(miss_forward_count >= 11 && dropped_count > 0, "dropped ops and forwarded misses");
+      "external_writes": require(hit_port_count > 0 && miss_forward_count > 0, "port hits and forwarded misses");
+      default: ;
+    endcase
     check_sequential();
     finish_run();
   end
