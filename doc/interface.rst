@@ -311,7 +311,7 @@ is bit e of ``LANE_ENABLE`` as sampled for the op (see Lane enables).
 Accumulator source
 ------------------
 
-The forwarding table has ``FWD_DEPTH`` entries (8 by default). Each entry holds a
+The forwarding table has ``FWD_DEPTH`` entries (12 in this design). Each entry holds a
 valid bit, a tag, a written-lanes mask and, for every element, the value that the
 last op to write the entry returned. The tags of valid entries are unique. As an
 op enters the issue register, at edge a + 1 for an op accepted at edge a and not
@@ -509,7 +509,7 @@ and responds OKAY.
    * - 0x00
      - ``ID``
      - RO
-     - 0x1F4A_0108
+     - 0x1F4A_010C
      - [31:16] block code 0x1F4A, [15:8] revision 0x01, [7:0] ``FWD_DEPTH``
        (8 by default)
    * - 0x04

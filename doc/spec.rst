@@ -63,9 +63,9 @@ is defined once, as ``IFMA_FWD_DEPTH`` in ``rtl/ifma_config.vh``, and is the
 default of the ``FWD_DEPTH`` parameter of both modules. The top instantiates the
 tiles without a parameter override, because a hardened block must be its RTL as
 instantiated. ``FWD_DEPTH`` must lie between 4 and 12 and be at least the latency
-plus one (see Forwarding below), which leaves 8 to 12 at a latency of 7. It
-stays at 8 until the first synthesis and is then set once, to the value that
-brings the tile nearest 28,000 cells.
+plus one (see Forwarding below), which leaves 8 to 12 at a latency of 7. The
+first synthesis of the tile, at a depth of 8, gave 16,215 cells, so the depth
+was set once to 12, the allowed value that comes nearest 28,000 cells.
 
 
 Clocks and resets
