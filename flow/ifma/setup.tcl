@@ -11,7 +11,6 @@ set sdc_file constraints/ifma.sdc
 set tile ifma_lane
 set tile_rtl rtl/ifma_lane.v
 set tile_database build/ifma_lane/3_place.odb
-set tile_sdc constraints/ifma_lane.sdc
 set views_dir build/ifma/views
 
 # Synthesis
@@ -33,7 +32,10 @@ set tap_distance 25
 set scan_enable scan_en
 
 # Power grid
-# The M7 straps divide the column pitch, so every tile lands them at the same places.
+# Straps in the top's own rows are the tile's, width and pitch. The M7 straps divide the
+# column pitch, so every tile lands them at the same places.
+set strap(M5) {0.12 5.4}
+set strap(M6) {0.288 5.4}
 set m7_straps_per_column 12
 set mesh_width 1.6
 set mesh_pitch 8.0
@@ -45,8 +47,9 @@ set threads 4
 set min_routing_layer M2
 set max_routing_layer M7
 set min_clock_layer M4
+
 # A low target density spreads each column's registers over its whole spine slice.
-set place_density 0.35
+set place_density 0.38
 set cell_padding 1
 set max_fanout 24
 set setup_margin 0
