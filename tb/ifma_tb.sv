@@ -1810,6 +1810,29 @@ module ifma_tb;
     send(item);
     drain();
 
+    // Replacement order, probed with op_forward against a rewritten register so that a hit returns
+    // the entry and a miss the port value. The probes break the scheduler's rule on purpose, so
+    // the in-order view of those registers is taken from the unit afterwards.
+    pick_tags(tags, DEPTH + 3);
+    for (int i = 0; i < DEPTH; i++)
+      send_op(tags[i], 0, 8'hFF);
+    send_op(tags[0], 1, 8'hFF);
+    send_op(tags[3], 1, 8'hFF);
+    send_op(tags[7], 1, 8'hFF);
+    for (int i = DEPTH; i < DEPTH + 3; i++)
+      send_op(tags[i], 0, 8'hFF);
+    drain();
+    for (int i = 0; i < DEPTH + 3; i++) begin
+      send_write(tags[i], random_wide());
+      item = make_op(tags[i], 0, 8'hFF);
+      item.force_forward = 1;
+      item.forward_value = 1;
+      send(item);
+    end
+    drain();
+    foreach (tags[i])
+      sequential[tags[i]] = registers[tags[i]];
+
     // traffic with frequent writes by other instructions
     pick_tags(tags, 12);
     random_write_tags = tags;
@@ -1911,7 +1934,7 @@ module ifma_tb;
       "issue_hold": require(most_waiting >= 3, "ops in the port, skid and issue registers at once");
       "lanes_masks": require(zero_lane_count > 0 && masked_hit_count > 0, "zeroed lanes and masked hits");
       "reset_handshake": require(miss_forward_count >= 11 && dropped_count > 0, "dropped ops and forwarded misses");
-      "external_writes": require(hit_port_count > 0 && miss_forward_count > 0, "port hits and forwarded misses");
+      "external_writes": require(hit_port_count > 0 && miss_forward_count > 3 && hit_forward_count > 0, "port hits and forwarded misses");
       default: ;
     endcase
     check_sequential();
