@@ -11,8 +11,7 @@ set_dont_use $dont_use
 # Flow constraints
 # scan_en holds still in both modes, so its paths at the core clock are not real, nor are
 # those to the scan outputs that it gates: the flow drops their setup and keeps their hold.
-# The fanout cap makes repair build trees for it and
-# for the wide mux selects.
+# The fanout cap makes repair build trees for it and for the wide mux selects.
 set_false_path -setup -from [get_ports scan_en]
 set_false_path -setup -to [get_ports scan_out*]
 set_max_fanout $max_fanout [current_design]
@@ -39,7 +38,6 @@ report_placed_timing $build_dir/reports/global_place_timing.txt
 save_design 3_1_global_place.odb
 
 # Port buffers, slew and capacitance, setup
-estimate_parasitics -placement
 buffer_ports -inputs -outputs
 repair_design
 repair_timing -setup -repair_tns 100 -setup_margin $setup_margin
