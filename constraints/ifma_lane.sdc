@@ -1,5 +1,5 @@
 # Lane tile constraints, times in ps and loads in fF
-# Mode files may set clock_period, input_budget and output_budget first.
+# Mode files may set clock_period and the budgets first.
 
 # clk
 if {![info exists clock_period]} {
@@ -24,8 +24,9 @@ set outside [at_mean_arrival clk]
 
 # Issue bus from the spine
 # The spine's issue register reaches these pins after its clock-to-output and
-# about 30 um of spine wire with a repeater, some 150 ps at SS, so we give the
-# outside 250 ps and keep 558 ps for the tile's input registers and gate enables.
+# about 30 um of spine wire with a repeater, some 150 ps at SS, so the outside
+# gets 250 ps. That leaves 833 - 25 - 250 = 558 ps from the pin to the tile's
+# input registers and gate enables.
 if {![info exists input_budget]} {
   set input_budget 250
 }
@@ -34,9 +35,9 @@ set_input_delay {*}$outside -max $input_budget $issue_ports
 set_input_delay {*}$outside -min 0 $issue_ports
 
 # Result bus to the spine
-# The top needs 420 ps beyond its south ports and about 140 ps for the spine and
-# the 120 um across the south tile row, so the outside takes 560 ps and the
-# output register has 248 ps to reach the pin.
+# The top needs 420 ps beyond its south ports and about 140 ps through the spine
+# and the 120 um across the south tile row, so the outside takes 560 ps. That
+# leaves 833 - 25 - 560 = 248 ps from the output register's clock to the pin.
 if {![info exists output_budget]} {
   set output_budget 560
 }
@@ -44,8 +45,14 @@ set_output_delay {*}$outside -max $output_budget [get_ports result_data*]
 set_output_delay {*}$outside -min 0 [get_ports result_data*]
 
 # Scan
+# Scan ports switch only at the shift rate. These budgets keep the shift paths
+# in view for repair at the functional clock, and the shift mode replaces them
+# with the tester's.
+if {![info exists scan_budget]} {
+  set scan_budget 100
+}
 set scan_inputs [get_ports {scan_en scan_in*}]
-set_input_delay {*}$outside -max $input_budget $scan_inputs
+set_input_delay {*}$outside -max $scan_budget $scan_inputs
 set_input_delay {*}$outside -min 0 $scan_inputs
-set_output_delay {*}$outside -max $output_budget [get_ports scan_out*]
+set_output_delay {*}$outside -max $scan_budget [get_ports scan_out*]
 set_output_delay {*}$outside -min 0 [get_ports scan_out*]

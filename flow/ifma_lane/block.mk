@@ -61,9 +61,12 @@ check-floorplan-ifma_lane: global-place-ifma_lane
 
 ci-ifma_lane: check-design-ifma_lane check-floorplan-ifma_lane
 
+# The picture needs xvfb-run (Debian package xvfb).
 picture-ifma_lane: place-ifma_lane
-	QT_QPA_PLATFORM=offscreen BLOCK=ifma_lane DATABASE=3_place.odb $(OPENROAD) -no_init -gui \
-	  flow/lib/picture.tcl 2>&1 | tee $(lane_build)/logs/picture.log
+	rm -f $(lane_build)/reports/place.png
+	BLOCK=ifma_lane DATABASE=3_place.odb xvfb-run -a $(OPENROAD) -exit -no_init flow/lib/picture.tcl \
+	  2>&1 | tee $(lane_build)/logs/picture.log
+	test -s $(lane_build)/reports/place.png
 
 clean-ifma_lane:
 	rm -rf $(lane_build)

@@ -17,12 +17,12 @@ set synthesis_clock_period 833
 set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFL* DHL* DLL* DFFASR*}
 
 # Floorplan
-# Synthesis gives 2419 um2, the scan swap adds 2457 x 0.073 = 179 um2 and the
-# taps 25 um2, so 2624 um2 is placed at global placement. At 52% that needs
-# 5046 um2 beside the 100 um2 keep-out, so the core is 1327 sites by 266 rows
-# (71.658 x 71.820 um) inside a margin of four rows.
-set die_area {0 0 73.818 73.98}
-set core_area {1.08 1.08 72.738 72.9}
+# Synthesis gives 2644 um2, the scan swap adds 2977 x 0.073 = 217 um2 and the
+# taps 30 um2, so 2891 um2 is placed at global placement. At 52% that needs
+# 5559 um2 beside the 100 um2 keep-out, so the core is 1396 sites by 278 rows
+# (75.384 x 75.060 um) inside a margin of four rows.
+set die_area {0 0 77.544 77.22}
+set core_area {1.08 1.08 76.464 76.14}
 set utilization_target 52
 set utilization_tolerance 1
 
@@ -53,6 +53,9 @@ set tap_distance 25
 set place_density 0.66
 set cell_padding 1
 set setup_margin 0
+
+# Register groups highlighted in the placement picture, from the pin edge inwards
+set picture_groups {input_* array_* tree_* half_* u_forward_buffer.* merge_* result_*}
 
 # Scan
 set scan_enable scan_en

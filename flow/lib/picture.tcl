@@ -1,14 +1,26 @@
-# Picture of a stage's placement, under an offscreen GUI
+# Picture of a placed level with its register groups highlighted
+# Highlights work only inside a running GUI, so the drawing is handed to
+# gui::show, and the display comes from xvfb-run.
 source flow/lib/design.tcl
 read_db $build_dir/$::env(DATABASE)
 
-gui::set_display_controls "*" visible false
-gui::set_display_controls "Layers/*" visible true
-gui::set_display_controls "Instances/*" visible true
-gui::set_display_controls "Misc/Instances/Blockages" visible true
-gui::set_display_controls "Misc/Instances/Pins" visible true
-gui::set_display_controls "Nets/*" visible false
-gui::set_display_controls "Shape Types/Pins/*" visible true
-gui::fit
-save_image -width 900 $build_dir/reports/place.png
-exit
+proc draw_picture {} {
+  set block [ord::get_db_block]
+  set group 0
+  foreach pattern $::picture_groups {
+    foreach inst [$block getInsts] {
+      if {[string match $pattern [$inst getName]]} {
+        gui::highlight_inst [$inst getName] $group
+      }
+    }
+    incr group
+  }
+  gui::fit
+  save_image -width 400 -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+    -display_option {Misc/Instances/Pins false} -display_option {Misc/Instances/Names false} \
+    -display_option {Layers/M1 false} -display_option {Layers/M2 false} \
+    $::build_dir/reports/place.png
+  gui::hide
+}
+
+gui::show draw_picture false

@@ -55,38 +55,45 @@ proc report_utilization {file} {
   puts [exec cat $file]
 }
 
-# Setup at the slow corner: WNS, TNS and the worst paths with their logic depth
-proc report_placed_timing {file} {
-  set scene [sta::find_scene slow]
-  set wns [expr {min(0.0, [sta::worst_slack_scene $scene max])}]
-  set tns [sta::total_negative_slack_scene_cmd $scene max]
+# Worst paths at the slow corner with their logic depth, one per endpoint
+proc worst_paths {args} {
   set rows {}
   foreach path [find_timing_paths -scenes slow -path_delay max -group_path_count 10 \
-                  -endpoint_path_count 1 -sort_by_slack] {
+                  -endpoint_path_count 1 -sort_by_slack {*}$args] {
     set cells 0
     set buffers 0
     foreach point [lrange [get_property $path points] 1 end] {
       set pin [get_property $point pin]
       if {[sta::Pin_is_top_level_port $pin] || [get_property $pin direction] ne "output"} continue
-      set cell [get_property [sta::Pin_instance $pin] ref_name]
       incr cells
-      if {[regexp {^(BUF|INV|HB)} $cell]} {
+      if {[regexp {^(BUF|INV|HB)} [get_property [sta::Pin_instance $pin] ref_name]]} {
         incr buffers
       }
     }
-    lappend rows [list [get_full_name [get_property $path startpoint]] \
-      [get_full_name [get_property $path endpoint]] [get_property $path slack] $cells $buffers]
+    lappend rows [format "%-8.1f %-6d %-6d %-48s %s" [get_property $path slack] $cells $buffers \
+      [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
   }
+  return $rows
+}
+
+# Setup at the slow corner: WNS, TNS and the worst paths, overall and between registers
+proc report_placed_timing {file} {
+  set scene [sta::find_scene slow]
+  set wns [expr {min(0.0, [sta::worst_slack_scene $scene max])}]
+  set tns [sta::total_negative_slack_scene_cmd $scene max]
+  set heading [format "%-8s %-6s %-6s %-48s %s" slack levels bufs startpoint endpoint]
   set out [open $file w]
   puts $out "Setup at the slow corner (SS, 0.63 V, 100 C), times in ps"
   puts $out [format "WNS %.1f" [sta::time_sta_ui $wns]]
   puts $out [format "TNS %.1f" [sta::time_sta_ui $tns]]
   puts $out ""
-  puts $out [format "%-8s %-6s %-6s %-48s %s" slack levels bufs startpoint endpoint]
-  foreach row $rows {
-    lassign $row from to slack cells buffers
-    puts $out [format "%-8.1f %-6d %-6d %-48s %s" $slack $cells $buffers $from $to]
-  }
+  puts $out "Worst paths"
+  puts $out $heading
+  puts $out [join [worst_paths] \n]
+  puts $out ""
+  puts $out "Worst paths between registers"
+  puts $out $heading
+  puts $out [join [worst_paths -from [all_registers] -to [all_registers -data_pins]] \n]
   close $out
   puts [exec cat $file]
 }
