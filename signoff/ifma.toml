@@ -1,5 +1,5 @@
 # Top sign-off
-include = "signoff/ifma.limits.toml"
+include = ["signoff/ifma.limits.toml", "flow/ifma/bumps.toml"]
 design = "designs/ifma.json"
 patience = 6
 related_clocks = [["clk", "axi_clk"]]
