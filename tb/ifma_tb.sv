@@ -175,6 +175,9 @@ module ifma_tb;
   int zero_lane_count = 0;
   int masked_hit_count = 0;
   int most_waiting = 0;
+  int same_edge_count = 0;
+  int later_edge_count = 0;
+  int written_edge [64];
 
   bit measuring = 0;
   int measure_valid = 0;
@@ -371,7 +374,7 @@ module ifma_tb;
     end
   endfunction
 
-  // Scheduler: presents ops and writes the register file as other instructions do
+  // Scheduler, presenting ops and writing registers as other instructions do
   always @(negedge clk) begin
     stimulus_t item;
     logic [7:0] tag;
@@ -659,7 +662,7 @@ module ifma_tb;
     fail("read through reset did not finish");
   endtask
 
-  // Monitor: everything the unit shows is sampled here, at the rising edge of clk
+  // Monitor, sampling every output at the rising edge of clk
   function automatic bit mapped(logic [7:0] address);
     return address[7:2] <= 6'd4;
   endfunction
@@ -875,6 +878,7 @@ module ifma_tb;
     if (written != both_edge)
       fail($sformatf("bvalid rose after edge %0d, expected after edge %0d, where the write completed", written, both_edge));
     apply_write(write_address, write_data, write_strobe);
+    written_edge[write_address[7:2]] = written;
     lane_history[n - 1] = lane_enable_now;
     hold_history[n - 1] = hold_now;
     b_waiting = 1;
@@ -1046,6 +1050,10 @@ module ifma_tb;
       ar_taken = 1;
       ar_edge = n;
       read_address = axi_araddr;
+      if (aw_taken && w_taken && both_edge == n && write_address[7:2] == axi_araddr[7:2] && mapped(axi_araddr))
+        same_edge_count++;
+      if (written_edge[axi_araddr[7:2]] == n - 2 && mapped(axi_araddr))
+        later_edge_count++;
       expect_read(n, axi_araddr);
       ar_handshakes++;
     end
@@ -1430,7 +1438,7 @@ module ifma_tb;
       axi_peek(STATUS_OFFSET);
     end
 
-    // AXI reset at each cycle of an op handshake; ops keep the lane enables they issued with
+    // AXI reset at each cycle of an op handshake
     for (int offset = -1; offset <= 9; offset++) begin
       axi_write(LANE_ENABLE_OFFSET, {24'd0, random_lanes()});
       if (offset % 2 == 0)
@@ -1515,7 +1523,7 @@ module ifma_tb;
     wait_cycles(40);
 
     for (int phase = 0; phase < 2; phase++) begin
-      // core reset alone; the AXI side keeps its registers and answers
+      // core reset alone, AXI answering throughout
       send_traffic(120, tags, 5);
       wait_cycles(30);
       align(phase);
@@ -1531,7 +1539,7 @@ module ifma_tb;
       axi_peek(STATUS_OFFSET);
       drain();
 
-      // AXI reset alone; ops in flight keep their lane enables
+      // AXI reset alone in mid-traffic
       axi_write(LANE_ENABLE_OFFSET, {24'd0, random_lanes()});
       send_traffic(120, tags, 5);
       wait_cycles(30);
@@ -1898,6 +1906,8 @@ module ifma_tb;
       pending[r] = 0;
       entry_edge[r] = 0;
     end
+    foreach (written_edge[i])
+      written_edge[i] = 0;
     for (int m = 0; m < MAX_EDGES + 8; m++) begin
       core_reset_history[m] = 0;
       axi_reset_history[m] = 0;
@@ -1934,6 +1944,7 @@ module ifma_tb;
       "issue_hold": require(most_waiting >= 3, "ops in the port, skid and issue registers at once");
       "lanes_masks": require(zero_lane_count > 0 && masked_hit_count > 0, "zeroed lanes and masked hits");
       "reset_handshake": require(miss_forward_count >= 11 && dropped_count > 0, "dropped ops and forwarded misses");
+      "axi_registers": require(same_edge_count > 0 && later_edge_count > 0, "reads at and after the edge of a write to the same register");
       "external_writes": require(hit_port_count > 0 && miss_forward_count > 3 && hit_forward_count > 0, "port hits and forwarded misses");
       default: ;
     endcase
