@@ -23,7 +23,7 @@ $(lane_stamps)/synth.$(lane_synth_key):
 	rm -f $(lane_stamps)/synth.*
 	BLOCK=ifma_lane $(YOSYS) -c flow/lib/synth.tcl > $(lane_build)/logs/1_synth.log 2>&1 \
 	  || { tail -20 $(lane_build)/logs/1_synth.log; exit 1; }
-	grep -E "Number of cells|Chip area|sequential" $(lane_build)/reports/synth_stat.txt
+	cat $(lane_build)/reports/synth_cells.txt
 	touch $@
 
 $(lane_stamps)/floorplan.$(lane_floorplan_key): | $(lane_stamps)/synth.$(lane_synth_key)

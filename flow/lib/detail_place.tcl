@@ -5,6 +5,12 @@ source flow/lib/reports.tcl
 load_design 3_2_repair.odb
 
 detailed_placement
+
+# Setup lost in legalization
+estimate_parasitics -placement
+set_dont_use $dont_use
+repair_timing -setup -setup_margin $setup_margin
+detailed_placement
 optimize_mirroring
 check_placement -verbose
 estimate_parasitics -placement

@@ -64,5 +64,15 @@ insbuf -buf BUFx2$cell_suffix A Y
 # Reports
 tee -o $build_dir/reports/synth_check.txt check -assert -mapped
 tee -o $build_dir/reports/synth_stat.txt stat {*}$liberty_args
+set summary [open $build_dir/reports/synth_cells.txt w]
+foreach {label pattern} {cells t:* flops t:DFF* "clock gates" t:ICG*} {
+  set names [string trim [tee -q -s result.string select -list $pattern]]
+  puts $summary [format "%-12s %d" $label [llength [split $names \n]]]
+}
+set statistics [open $build_dir/reports/synth_stat.txt]
+regexp {Chip area for module [^:]*: ([0-9.]+)} [read $statistics] -> area
+close $statistics
+puts $summary [format "%-12s %.1f um2" area $area]
+close $summary
 
 write_verilog -noattr -noexpr -nohex -nodec $build_dir/1_synth.v
