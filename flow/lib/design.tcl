@@ -1,4 +1,4 @@
-# OpenROAD session of one level: settings, libraries and the stage databases
+# OpenROAD session set-up for one level
 
 set block $::env(BLOCK)
 set build_dir build/$block
@@ -14,6 +14,8 @@ set_thread_count $threads
 
 # Slow and fast corners
 define_corners slow fast
+# The kit's Liberty puts timing groups on some output pins, which OpenSTA
+# reports once for each, so that warning is silenced.
 suppress_message STA 1212
 foreach corner {slow fast} {
   foreach lib $liberty_files($corner) {

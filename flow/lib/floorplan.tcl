@@ -1,4 +1,4 @@
-# Floorplan stage: die, pins, keep-out, taps, scan flops and power grid
+# Floorplan stage
 source flow/lib/design.tcl
 source flow/lib/checks.tcl
 source flow/lib/reports.tcl

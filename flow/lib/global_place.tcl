@@ -1,4 +1,4 @@
-# Global placement stage, with the scan chains stitched by location
+# Global placement stage
 source flow/lib/design.tcl
 source flow/lib/checks.tcl
 source flow/lib/reports.tcl

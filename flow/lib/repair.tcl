@@ -1,4 +1,4 @@
-# Design and timing repair on the global placement
+# Design and timing repair
 source flow/lib/design.tcl
 source flow/lib/checks.tcl
 source flow/lib/reports.tcl
