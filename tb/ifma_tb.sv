@@ -29,6 +29,7 @@ module ifma_tb;
     logic [511:0] value;
     bit force_forward;
     bit forward_value;
+    bit port_value;
   } stimulus_t;
 
   typedef struct {
@@ -329,6 +330,7 @@ module ifma_tb;
     item.value = '0;
     item.force_forward = 0;
     item.forward_value = 0;
+    item.port_value = 0;
     return item;
   endfunction
 
@@ -427,7 +429,7 @@ module ifma_tb;
       op_multiplicand = current.multiplicand;
       op_multiplier = current.multiplier;
       op_forward = current.force_forward ? current.forward_value : pending[current.tag] != 0;
-      op_accumulator = registers[current.tag];
+      op_accumulator = current.port_value ? current.value : registers[current.tag];
     end else begin
       op_valid = 0;
       op_tag = 8'($urandom);
@@ -1835,6 +1837,20 @@ module ifma_tb;
       item = make_op(tags[i], 0, 8'hFF);
       item.force_forward = 1;
       item.forward_value = 1;
+      send(item);
+    end
+    drain();
+    foreach (tags[i])
+      sequential[tags[i]] = registers[tags[i]];
+
+    // every victim choice over 16 tags shows in a later op, since each forwards against its own port value
+    pick_tags(tags, 16);
+    for (int i = 0; i < 500; i++) begin
+      item = make_op(tags[$urandom % 16], 1'($urandom), 8'hFF);
+      item.force_forward = 1;
+      item.forward_value = 1;
+      item.port_value = 1;
+      item.value = random_wide();
       send(item);
     end
     drain();
