@@ -19,3 +19,9 @@ help:
 
 include flow/ifma_lane/block.mk
 -include flow/ifma/block.mk
+
+# Landing checks (what CI runs)
+ci:
+	bash tests/ci.sh
+
+.PHONY: ci

@@ -40,3 +40,5 @@ reason = "only bits 51:0 of each 64-bit multiplicand and multiplier element ente
 [power]
 mode = "func"
 workload = "test=power_virus"
+from_ns = "power_window_start_ns"
+to_ns = "power_window_end_ns"
