@@ -32,7 +32,7 @@ model_check() {
   verilator --binary --timing -j 2 -Wno-fatal --top-module ifma_model_check -Irtl \
     tb/ifma_model.sv tb/ifma_model_check.sv --Mdir "$folder" -o model_check > "$folder.build.log" 2>&1 || return 1
   "$folder/model_check" | tee "$folder.run.log"
-  [ "$(tail -1 "$folder.run.log")" = "BENCH PASS" ]
+  grep -qx "BENCH PASS" "$folder.run.log" && ! grep -q "BENCH FAIL" "$folder.run.log"
 }
 
 function_group() {
