@@ -1843,10 +1843,11 @@ module ifma_tb;
     foreach (tags[i])
       sequential[tags[i]] = registers[tags[i]];
 
-    // every victim choice over 16 tags shows in a later op, since each forwards against its own port value
+    // Every victim choice shows in a later op, since each forwards against its own port value.
+    // Over one tag more than the depth, a wrong victim is probed within a few ops.
     pick_tags(tags, 16);
-    for (int i = 0; i < 500; i++) begin
-      item = make_op(tags[$urandom % 16], 1'($urandom), 8'hFF);
+    for (int i = 0; i < 900; i++) begin
+      item = make_op(tags[$urandom % (i < 450 ? DEPTH + 1 : 16)], 1'($urandom), 8'hFF);
       item.force_forward = 1;
       item.forward_value = 1;
       item.port_value = 1;
