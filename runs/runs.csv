@@ -1,0 +1,7 @@
+run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,commit,note
+lane-01,ifma_lane,synthesis,,,,,,2420,420b49b,first synthesis at FWD_DEPTH 8: 16215 cells
+lane-02,ifma_lane,synthesis,,,,,,2643.7,9d7b54f,FWD_DEPTH 12: 17275 cells and 2977 flops
+lane-03,ifma_lane,detailed placement,-12.7,-921.0,,,,2940.7,0944b55,scan_en to SE paths at the flow's 833 ps; reg-to-reg +44.7
+lane-04,ifma_lane,global placement,,,,0.193,,2890.4,b6b5216,clean clone; utilization 52.00%
+lane-05,ifma_lane,detailed placement,0.0,0.0,,,,2937.3,ae31623,ideal clocks; worst reg-to-reg +45.3 in the Booth stage
+top-01,ifma,detailed placement,0.0,0.0,-56,,,2625.6,e149647,ideal clocks; -761/-20136 before repair; hold not repaired
