@@ -18,16 +18,39 @@
     "rtl/ifma_axi_regs.v",
     "rtl/ifma.v"
   ],
-  "inc": ["rtl"],
-  "clocks": [
-    {"port": "clk", "period_ns": 0.833, "target_ns": 0.833},
-    {"port": "axi_clk", "period_ns": 1.666, "target_ns": 1.666}
+  "inc": [
+    "rtl"
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": true},
-  "more_resets": [{"port": "axi_rst_n", "active": "low", "sync": true}],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 0.833,
+      "target_ns": 0.833
+    },
+    {
+      "port": "axi_clk",
+      "period_ns": 1.666,
+      "target_ns": 1.666
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "more_resets": [
+    {
+      "port": "axi_rst_n",
+      "active": "low",
+      "sync": true
+    }
+  ],
   "bench": {
     "top": "ifma_tb",
-    "files": ["tb/ifma_model.sv", "tb/ifma_tb.sv"],
+    "files": [
+      "tb/ifma_model.sv",
+      "tb/ifma_tb.sv"
+    ],
     "inc": [],
     "data": [],
     "seconds": 40,
@@ -42,14 +65,28 @@
       "+test=reset_handshake",
       "+test=reset_lengths",
       "+test=axi_registers",
-      "+test=external_writes"
+      "+test=external_writes",
+      "+test=random"
     ]
   },
   "spec": "doc/spec.rst",
   "model": "tb/ifma_model.sv",
-  "macros": ["ifma_lane"],
+  "macros": [
+    "ifma_lane"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/ifma/setup.tcl", "sdc": ["constraints/ifma_func.sdc"]},
-  "goal": {"figure": "bench_ops_per_cycle", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/ifma/setup.tcl",
+    "sdc": [
+      "constraints/ifma_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_ops_per_cycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -49,7 +49,8 @@
       "+test=reset_handshake",
       "+test=reset_lengths",
       "+test=axi_registers",
-      "+test=external_writes"
+      "+test=external_writes",
+      "+test=random"
     ],
     "instance": "dut.u_lane0"
   },
