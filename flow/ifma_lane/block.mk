@@ -4,6 +4,9 @@ lane_stamps := $(lane_build)/stamps
 lane_setup := flow/ifma_lane/setup.tcl
 lane_settings = $(shell echo 'source $(lane_setup); puts [list $(1)]' | tclsh)
 lane_rtl := $(call lane_settings,{*}$$rtl_files) $(wildcard rtl/*.vh)
+lane_kit = $(shell echo 'source $(lane_setup); source flow/lib/libraries.tcl; puts [list $(1)]' | tclsh)
+KLAYOUT ?= klayout
+PYTHON_EXE ?= python3
 lane_openroad = mkdir -p $(lane_build)/logs && BLOCK=ifma_lane $(3) $(OPENROAD) -exit -no_init -threads 6 $(1) 2>&1 | tee $(lane_build)/logs/$(2).log
 
 lane_session := $(lane_setup) flow/lib/design.tcl flow/lib/libraries.tcl flow/lib/checks.tcl \
@@ -17,6 +20,11 @@ lane_global_place_key := $(call stage_key,$(lane_floorplan_key),$(lane_session) 
   flow/lib/global_place.tcl flow/lib/scan_stitch.tcl)
 lane_repair_key := $(call stage_key,$(lane_global_place_key),$(lane_session) flow/lib/repair.tcl)
 lane_place_key := $(call stage_key,$(lane_repair_key),$(lane_session) flow/lib/detail_place.tcl)
+lane_cts_key := $(call stage_key,$(lane_place_key),$(lane_session) flow/lib/cts.tcl flow/ifma_lane/clock.tcl)
+lane_route_key := $(call stage_key,$(lane_cts_key),$(lane_session) flow/lib/route.tcl)
+lane_final_key := $(call stage_key,$(lane_route_key),$(lane_session) flow/lib/final.tcl)
+lane_views_key := $(call stage_key,$(lane_final_key),flow/ifma/views.tcl flow/ifma/setup.tcl \
+  $(lane_setup) flow/lib/libraries.tcl constraints/ifma_lane.sdc)
 
 $(lane_stamps)/synth.$(lane_synth_key):
 	mkdir -p $(lane_stamps) $(lane_build)/logs
@@ -46,11 +54,56 @@ $(lane_stamps)/place.$(lane_place_key): | $(lane_stamps)/repair.$(lane_repair_ke
 	$(call lane_openroad,flow/lib/detail_place.tcl,3_3_detail_place)
 	touch $@
 
+$(lane_stamps)/cts.$(lane_cts_key): | $(lane_stamps)/place.$(lane_place_key)
+	rm -f $(lane_stamps)/cts.*
+	$(call lane_openroad,flow/lib/cts.tcl,4_cts)
+	touch $@
+
+$(lane_stamps)/route.$(lane_route_key): | $(lane_stamps)/cts.$(lane_cts_key)
+	rm -f $(lane_stamps)/route.*
+	$(call lane_openroad,flow/lib/route.tcl,5_route)
+	touch $@
+
+# GDS from the final DEF with the kit's layer map
+# KLayout finds the technology file's LEFs relative to the DEF's folder, so the
+# file is written there. The stock merge keeps each kit cell as an instance of
+# the kit's own layout and fails on a cell without one.
+$(lane_stamps)/final.$(lane_final_key): | $(lane_stamps)/route.$(lane_route_key)
+	rm -f $(lane_stamps)/final.* $(lane_build)/6_final.gds
+	$(call lane_openroad,flow/lib/final.tcl,6_final)
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py \
+	  --template $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt --output $(lane_build)/klayout.lyt \
+	  --lef-files $(call lane_kit,$$tech_lef {*}$$cell_lefs) --reference-dir $(lane_build)
+	$(KLAYOUT) -b -rd design_name=ifma_lane -rd in_def=$(lane_build)/6_final.def \
+	  -rd in_files="$(call lane_kit,{*}$$cell_gds)" -rd seal_file= -rd layer_map= \
+	  -rd tech_file=$(lane_build)/klayout.lyt -rd out_file=$(lane_build)/6_final.gds \
+	  -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(lane_build)/logs/6_stream.log
+	test -s $(lane_build)/6_final.gds
+	touch $@
+
+# Views of the routed tile for the top, one session a corner
+$(lane_stamps)/views.$(lane_views_key): | $(lane_stamps)/final.$(lane_final_key)
+	rm -f $(lane_stamps)/views.*
+	mkdir -p build/ifma/views
+	for corner in slow fast typical; do \
+	  $(call lane_openroad,flow/ifma/views.tcl,views_$$corner,VIEW_CORNER=$$corner) || exit 1; \
+	done
+	cat build/ifma/views/ifma_lane_*_latency.txt
+	touch $@
+
 synth-ifma_lane: $(lane_stamps)/synth.$(lane_synth_key)
 floorplan-ifma_lane: $(lane_stamps)/floorplan.$(lane_floorplan_key)
 global-place-ifma_lane: $(lane_stamps)/global_place.$(lane_global_place_key)
 repair-ifma_lane: $(lane_stamps)/repair.$(lane_repair_key)
 place-ifma_lane: $(lane_stamps)/place.$(lane_place_key)
+cts-ifma_lane: $(lane_stamps)/cts.$(lane_cts_key)
+route-ifma_lane: $(lane_stamps)/route.$(lane_route_key)
+final-ifma_lane: $(lane_stamps)/final.$(lane_final_key)
+views-ifma_lane: $(lane_stamps)/views.$(lane_views_key)
+
+# Feed points for the tile's IR run, committed beside their generator
+landings-ifma_lane: final-ifma_lane
+	$(call lane_openroad,flow/ifma_lane/landings.tcl,landings)
 
 # Checks on the global placement
 check-design-ifma_lane: global-place-ifma_lane
@@ -68,8 +121,15 @@ picture-ifma_lane: place-ifma_lane
 	  2>&1 | tee $(lane_build)/logs/picture.log
 	test -s $(lane_build)/reports/place.png
 
+picture-route-ifma_lane: final-ifma_lane
+	rm -f $(lane_build)/reports/route.png
+	BLOCK=ifma_lane DATABASE=6_final.odb PICTURE=route.png xvfb-run -a $(OPENROAD) -exit -no_init \
+	  flow/lib/picture.tcl 2>&1 | tee $(lane_build)/logs/picture_route.log
+	test -s $(lane_build)/reports/route.png
+
 clean-ifma_lane:
 	rm -rf $(lane_build)
 
 .PHONY: synth-ifma_lane floorplan-ifma_lane global-place-ifma_lane repair-ifma_lane place-ifma_lane
+.PHONY: cts-ifma_lane route-ifma_lane final-ifma_lane views-ifma_lane landings-ifma_lane picture-route-ifma_lane
 .PHONY: check-design-ifma_lane check-floorplan-ifma_lane ci-ifma_lane picture-ifma_lane clean-ifma_lane

@@ -63,6 +63,11 @@ set scan_in_port scan_in
 set scan_out_port scan_out
 set scan_chains 4
 
+# Clock tree and repair
+# Hold inside the tile reads 4 to 6 ps worse in flat timing than in the tile
+# alone, so hold is repaired with a margin beyond that.
+set hold_margin 10
+
 # Routing
 set min_routing_layer M2
 set min_clock_layer M4

@@ -7,9 +7,11 @@ set tech_lef $kit_dir/lef/asap7_tech_1x_201209.lef
 set liberty_files(slow) {}
 set liberty_files(fast) {}
 set cell_lefs {}
+set cell_gds {}
 foreach flavour $flavours {
   set tag [string map {VT {}} $flavour]
   lappend cell_lefs $kit_dir/lef/asap7sc7p5t_28_${tag}_1x_220121a.lef
+  lappend cell_gds $kit_dir/gds/asap7sc7p5t_28_${tag}_220121a.gds
   foreach {corner process} {slow SS fast FF} {
     foreach group {AO OA SIMPLE} {
       lappend liberty_files($corner) $kit_dir/lib/NLDM/asap7sc7p5t_${group}_${flavour}_${process}_nldm_211120.lib.gz

@@ -97,3 +97,68 @@ proc report_placed_timing {file} {
   close $out
   puts [exec cat $file]
 }
+
+# Output of report commands into a file, and to the log
+proc report_to_file {file script} {
+  utl::teeStringBegin
+  uplevel 1 $script
+  set text [utl::teeStringEnd]
+  set out [open $file w]
+  puts -nonewline $out $text
+  close $out
+}
+
+# Setup and hold at each corner, and the worst paths of each
+proc report_corner_timing {file} {
+  report_to_file $file {
+    puts "Slack by corner, times in ps"
+    puts [format "%-6s %10s %10s %10s %10s" corner setup_wns setup_tns hold_wns hold_tns]
+    foreach corner {slow fast} {
+      set scene [sta::find_scene $corner]
+      set row [list $corner]
+      foreach side {max min} {
+        lappend row [sta::time_sta_ui [sta::worst_slack_scene $scene $side]]
+        lappend row [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene $side]]
+      }
+      puts [format "%-6s %10.1f %10.1f %10.1f %10.1f" {*}$row]
+    }
+    puts ""
+    puts "Worst setup paths at the slow corner"
+    puts [format "%-8s %-6s %-6s %-48s %s" slack levels bufs startpoint endpoint]
+    puts [join [worst_paths] \n]
+    foreach corner {slow fast} {
+      puts ""
+      puts "Worst hold endpoints at the $corner corner"
+      foreach path [find_timing_paths -scenes $corner -path_delay min -group_path_count 10 \
+                      -endpoint_path_count 1 -sort_by_slack] {
+        puts [format "%-8.1f %-48s %s" [get_property $path slack] \
+          [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+      }
+    }
+  }
+}
+
+# Clock latency, skew and slew at each corner
+proc report_clock_tree {file} {
+  set sinks [concat [all_registers -clock_pins] \
+    [get_pins -of_objects [get_cells -filter "ref_name =~ ICG*"] -filter "name == CLK"]]
+  report_to_file $file {
+    foreach corner {slow fast} {
+      puts "Clock tree at the $corner corner, times in ps"
+      puts [format "mean register arrival %.1f" [mean_clock_arrival [lindex [all_clocks] 0] $corner]]
+      report_clock_latency -scenes $corner
+      report_clock_skew -setup -scenes $corner
+      set worst 0.0
+      set worst_pin ""
+      foreach pin $sinks {
+        set slew [get_property $pin slew_max]
+        if {$slew > $worst} {
+          set worst $slew
+          set worst_pin [get_full_name $pin]
+        }
+      }
+      puts [format "worst clock pin slew %.1f at %s" $worst $worst_pin]
+      puts ""
+    }
+  }
+}
