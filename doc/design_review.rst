@@ -72,7 +72,9 @@ project's own.
      - Every valid bit and every flop with a reset is on an ungated clock, and
        clock gates cover payload registers only.
      - ``+test=bubbles`` (a bubble after every op), ``+test=reset_lengths``
-       from a random start state, and the four-state reset simulation
+       from a random start state, the four-state reset simulation, and the
+       sign-off gate-level runs from all ones and from random starts (not run
+       yet: they need the final netlist)
    * - R6
      - The registered reset left ``op_ready``, the AXI ready signals,
        ``axi_bvalid`` and ``axi_rvalid`` high for one cycle after the reset was

@@ -270,10 +270,13 @@ edge counts.
 With no issue hold, ``result_valid`` for an op accepted at edge a is high in
 exactly the cycle after edge a + 7, with ``result_tag`` equal to its ``op_tag``
 and the eight element results on ``result_data``. Results leave in the order in
-which the ops were accepted, at most one in a cycle. ``result_tag`` and
-``result_data`` carry no meaning while ``result_valid`` is low, and
-``result_data`` can be unknown in simulation before the first result, because
-the tiles have no reset.
+which the ops were accepted, at most one in a cycle. ``result_tag`` carries no
+meaning while ``result_valid`` is low. ``result_data`` keeps the last result
+while ``result_valid`` is low, because the tiles' output registers load only
+with an op. The exception is the first nine cycles after the edge at which a
+core reset is first sampled, when ops already inside the tiles drain through
+those registers without a ``result_valid``. ``result_data`` can be unknown in
+simulation before the first result, because the tiles have no reset.
 
 For example, ops accepted at edges 10, 11 and 13 give ``result_valid`` in the
 cycles after edges 17, 18 and 20, and ``result_valid`` is low in the cycle after

@@ -135,6 +135,8 @@ module ifma_tb;
   bit core_reset_q = 0;
   bit axi_reset_q = 0;
 
+  bit result_seen = 0;
+  logic [511:0] last_result_data;
   bit core_reset_history [MAX_EDGES + 8];
   bit axi_reset_history [MAX_EDGES + 8];
   logic [7:0] lane_history [MAX_EDGES + 8];
@@ -791,6 +793,7 @@ module ifma_tb;
     bit reset_before;
     bit accepted;
     bit drop_edge;
+    bit recent_reset;
     flight_t op;
 
     reset_before = core_reset_history[n];
@@ -837,6 +840,16 @@ module ifma_tb;
       measure_valid += op_valid;
       measure_accepted += accepted;
     end
+
+    // result_data holds between results
+    recent_reset = 0;
+    for (int k = 0; k <= 9 && k <= n; k++)
+      recent_reset |= core_reset_history[n - k];
+    if (!result_valid && result_seen && !recent_reset && result_data !== last_result_data)
+      fail("result_data changed while result_valid was low");
+    if (result_valid)
+      result_seen = 1;
+    last_result_data = result_data;
 
     // results, and ops dropped by a core reset
     drop_edge = reset_before && !core_reset_history[n - 1];
