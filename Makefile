@@ -25,3 +25,4 @@ ci:
 	bash tests/ci.sh
 
 .PHONY: ci
+-include scripts/checks.mk

@@ -1,0 +1,92 @@
+#!/usr/bin/env python3
+"""Static IR drop of every instance at 1.25 times the power-virus power, tile and top added."""
+
+import argparse
+import csv
+import re
+from pathlib import Path
+
+from check_report import finish
+
+parser = argparse.ArgumentParser()
+parser.add_argument("--root", default="build/signoff", help="sign-off output holding LEVEL/ir/NET.voltage.csv")
+parser.add_argument("--report", default="build/checks/ir_drop.txt")
+arguments = parser.parse_args()
+
+supply = 0.63
+scale = 1.25
+limit_pct = 3.0
+rails = {"VDD": supply, "VSS": 0.0}
+columns = ["Instance", "Terminal", "Layer", "X location", "Y location", "Voltage"]
+title = f"Static IR drop at {scale} times the power-virus power, each tile instance with the top's drop at its landing"
+lines = []
+root = Path(arguments.root)
+
+paths = {(level, rail): root / level / "ir" / f"{rail}.voltage.csv" for level in ["ifma_lane", "ifma"] for rail in rails}
+missing = [str(path) for path in paths.values() if not path.is_file()]
+if missing:
+    finish(arguments.report, title, lines, "ir_drop_pct", None,
+           ["cannot run: missing " + ", ".join(missing) + " (sign-off has not run the ir check at both levels)"])
+
+
+# Drop at each row of one level and rail: instance, location and volts
+def read_drops(path, level_voltage):
+    with open(path, newline="") as stream:
+        reader = csv.reader(stream)
+        header = next(reader, None)
+        if header != columns:
+            finish(arguments.report, title, lines, "ir_drop_pct", None, [f"cannot run: unknown header in {path}"])
+        drops = []
+        for number, row in enumerate(reader, start=2):
+            try:
+                drops.append((row[0].replace("\\", ""), float(row[3]), float(row[4]),
+                              abs(float(row[5]) - level_voltage)))
+            except (ValueError, IndexError):
+                finish(arguments.report, title, lines, "ir_drop_pct", None,
+                       [f"cannot run: unparsed line {number} in {path}"])
+    if not drops:
+        finish(arguments.report, title, lines, "ir_drop_pct", None, [f"cannot run: no rows in {path}"])
+    return drops
+
+
+# Worst per rail
+failures = []
+worst_pct = 0.0
+lines.append(f"Drops are scaled by {scale} (a resistive grid is linear) and given in percent of {supply} V; limit {limit_pct}%.")
+lines.append("A tile instance adds the top's drop at that tile's supply pins (the worst row of u_laneN in the")
+lines.append("top's file) to the tile's own drop.")
+lines.append("")
+lines.append(f"{'rail':<5}{'where':<12}{'landing mV':>11}{'own mV':>8}{'total %':>9}  worst instance")
+for rail, level_voltage in rails.items():
+    top = read_drops(paths["ifma", rail], level_voltage)
+    tile = read_drops(paths["ifma_lane", rail], level_voltage)
+    landings = {}
+    own = []
+    for instance, x, y, drop in top:
+        if re.fullmatch(r"u_lane\d", instance):
+            landings[instance] = max(landings.get(instance, 0.0), drop)
+        else:
+            own.append((drop, instance, x, y))
+    if sorted(landings) != [f"u_lane{index}" for index in range(8)]:
+        finish(arguments.report, title, lines, "ir_drop_pct", None,
+               [f"cannot run: {paths['ifma', rail]} gives landings for {sorted(landings)}, not u_lane0 to u_lane7"])
+    # A landing at exactly the ideal supply means the solver found no node under the tile's pins.
+    unfed = [copy for copy, drop in landings.items() if drop == 0.0]
+    if unfed:
+        finish(arguments.report, title, lines, "ir_drop_pct", None,
+               [f"cannot run: {paths['ifma', rail]} gives {', '.join(sorted(unfed))} exactly the ideal supply"])
+    if not own:
+        finish(arguments.report, title, lines, "ir_drop_pct", None, [f"cannot run: no top cells in {paths['ifma', rail]}"])
+
+    drop, instance, x, y = max(own)
+    results = [("top", 0.0, drop, f"{instance} ({x:g}, {y:g})")]
+    tile_drop, tile_instance, tile_x, tile_y = max((drop, instance, x, y) for instance, x, y, drop in tile)
+    for copy in sorted(landings):
+        results.append((copy, landings[copy], tile_drop, f"{copy}/{tile_instance} ({tile_x:g}, {tile_y:g} in the tile)"))
+    for where, landing, drop, instance in results:
+        total_pct = 100 * scale * (landing + drop) / supply
+        worst_pct = max(worst_pct, total_pct)
+        lines.append(f"{rail:<5}{where:<12}{1e3 * landing:>11.2f}{1e3 * drop:>8.2f}{total_pct:>9.3f}  {instance}")
+        if total_pct > limit_pct:
+            failures.append(f"{rail} at {where} {total_pct:.3f}%")
+finish(arguments.report, title, lines, "ir_drop_pct", f"{worst_pct:.3f}", failures)
