@@ -118,7 +118,9 @@ module ifma_axi_regs #(
   end
 
   always @(posedge axi_clk)
-    if (write_now)
+    if (axi_rst_q)
+      write_error <= 1'b0;
+    else if (write_now)
       write_error <= write_word > OP_COUNT;
 
   // Read channel
@@ -143,10 +145,14 @@ module ifma_axi_regs #(
   end
 
   always @(posedge axi_clk)
-    if (ar_fire) begin
+    if (ar_fire)
       axi_rdata <= read_data;
+
+  always @(posedge axi_clk)
+    if (axi_rst_q)
+      read_error <= 1'b0;
+    else if (ar_fire)
       read_error <= axi_araddr > OP_COUNT;
-    end
 
   // Completed ops
   // The counter runs on clk because a result_valid cycle can fall between two axi_clk edges.
