@@ -157,13 +157,13 @@ for (mode, corner), future in runs.items():
 failures = []
 if arguments.judge == "timing":
     lines.append("")
-    lines.append(f"{'mode':<6}{'corner':<7}{'setup WNS':>10}{'setup TNS':>11}{'hold WNS':>10}{'hold TNS':>11}  (ps)")
+    lines.append(f"{'mode':<6}{'corner':<7}{'setup WNS':>10}{'setup TNS':>14}{'hold WNS':>10}{'hold TNS':>14}  (ps)")
     worst = None
     for (mode, corner), result in results.items():
         if set(result["slack"]) != {"max", "min"}:
             cannot_run(f"no slack from the {mode} {corner} session")
         setup, hold = result["slack"]["max"], result["slack"]["min"]
-        lines.append(f"{mode:<6}{corner:<7}{setup[0]:>10.1f}{setup[1]:>11.1f}{hold[0]:>10.1f}{hold[1]:>11.1f}")
+        lines.append(f"{mode:<6}{corner:<7}{setup[0]:>10.1f}{setup[1]:>14.1f}{hold[0]:>10.1f}{hold[1]:>14.1f}")
         for check, (wns, tns) in (("setup", setup), ("hold", hold)):
             worst = wns if worst is None else min(worst, wns)
             if wns < 0 or tns < 0:
