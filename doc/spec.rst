@@ -399,7 +399,12 @@ holds element 2c in the south row and element 2c+1 in the north row. Channels
 between the tiles of a row are at most 10 um wide. A strip of rows about 6 um
 deep runs along the south, west and north edges for the port buffers.
 
-The outline follows from these sizes:
+The outline follows from the tile's size, 77.544 x 77.220 um (see Tile core
+sizing). Every tile origin lies on a 0.432 um grid, the common multiple of the
+0.054 um site and the 0.048 um M5 track, so the tile pins land on the top's
+tracks. The column pitch is the largest multiple of that grid that keeps the
+channel at 10 um or less, 202 x 0.432 = 87.264 um, which leaves a 9.72 um
+channel.
 
 .. list-table::
    :header-rows: 1
@@ -408,15 +413,17 @@ The outline follows from these sizes:
      - Sum
      - Total
    * - Width
-     - west strip 6 + four tiles 4 x 90 + three channels 3 x 10
-     - 396 um, about 400 um
+     - west strip and margin 6.48 + column pitch 4 x 87.264 less half a channel
+       4.86
+     - 350.676 um
    * - Depth
-     - south strip 6 + tile 90 + spine 25 + tile 90 + north strip 6
-     - 217 um, about 220 um
+     - south strip 6.21 + tile 77.22 + spine 25.11 + tile 77.22 + north strip
+       and margin 6.21
+     - 191.97 um
 
-The column pitch is one tile and one channel, 100 um. A change of d in the tile
-side moves the outline by 4d in width and 2d in depth. The outline is fixed at
-RTL freeze.
+The plan's first estimate, a 90 um tile, gave about 400 x 220 um by the same
+sums. A change of d in the tile side moves the outline by 4d in width and 2d in
+depth. The outline is fixed at RTL freeze.
 
 Spine
 -----
@@ -426,8 +433,8 @@ contains the port, skid and issue registers of its two elements and the buffers
 on their result wires, so the operand and result bits of a column run straight
 north from the south edge and turn only into their own slice. With 168 used bits
 per element in each register (52 + 52 + 64), a slice holds 3 x 2 x 168 = 1,008
-flops. As SDFHx1 cells they take about 370 um2 of the 2,500 um2 slice
-(100 x 25 um), and the rest is left for the skid multiplexers, the result
+flops. As SDFHx1 cells they take about 370 um2 of the 2,190 um2 slice
+(87.264 x 25.11 um), and the rest is left for the skid multiplexers, the result
 buffers and the pin access of two tile edges. The west end of the spine holds
 ``u_issue``, ``u_forward`` and ``u_axi``, next to the handshake and AXI pins.
 
@@ -435,9 +442,9 @@ Of the 2,048 operand and result bits, 1,856 carry a signal, because bits 63:52
 of each multiplicand and multiplier element are not used and have no wire. Each
 column therefore takes 2 x (52 + 52 + 64) operand bits and 2 x 64 result bits,
 464 wires, across the south-row tile to its slice. They cross on M7 over the
-tile and on M3, M5 and M7 in the channel. Over a 90 um tile M7 alone has about
-1,400 tracks at its 0.064 um pitch, so the crossing needs about a third of them
-before the power straps.
+tile and on M3, M5 and M7 in the channel. Over a 77.5 um tile M7 alone has
+about 1,200 tracks at its 0.064 um pitch, so the crossing needs about 40% of
+them before the power straps.
 
 Pins
 ----
@@ -465,8 +472,8 @@ west end of the south edge, next to the result control pipeline in
 Each tile has its pins on its spine-facing edge on M5, in the order in which the
 spine presents them, with the clock pin at the middle. The tile has 252 pins
 (``clk``, ``scan_en``, 4 + 4 scan, 10 bits of issue control, 52 + 52 + 64 operand
-bits and 64 result bits), against about 1,875 M5 tracks on a 90 um edge, so one
-track in seven carries a pin. Inside the tile the input registers and the
+bits and 64 result bits), against about 1,600 M5 tracks on a 77.5 um edge, so
+one track in six carries a pin. The pins are placed at a 0.24 um pitch. Inside the tile the input registers and the
 accumulate, forwarding buffer and adder stages sit along the pin edge, and the
 Booth array fills the far part.
 
@@ -477,8 +484,8 @@ Each tile carries a 10 x 10 um keep-out for the chip's voltage-droop and thermal
 monitor. It is a hard placement blockage and a routing blockage on M1 to M4. In
 the tile's own frame, where the pin edge is the north edge, its centre is at 30%
 of the tile width from the west side and 65% of the depth from the pin edge. In a
-90 um tile that is 27.0 um from the west side and 31.5 um from the south side,
-so the box spans x from 22.0 to 32.0 um and y from 26.5 to 36.5 um. It lies in the
+77.544 x 77.220 um tile that is 23.3 um from the west side and 27.0 um from the
+south side, so the box spans x from 18.3 to 28.3 um and y from 22.0 to 32.0 um. It lies in the
 array, whose placement has to flow around it. The mirrored north tiles carry it
 with them, so it sits at the same place relative to the pin edge in both rows.
 
@@ -494,8 +501,8 @@ beside it. The core is therefore sized as::
 
     core area = placed cell area / 0.52 + 100 um2
 
-The placed cell area is built up from the first synthesis as follows. The
-synthesized area is the one figure still open.
+The placed cell area is built up from the synthesis at the chosen depth of 12
+as follows.
 
 .. list-table::
    :header-rows: 1
@@ -504,28 +511,33 @@ synthesized area is the one figure still open.
      - Figure
      - Method
    * - Synthesized cell area, clock gates included
-     - **To be filled from the first synthesis**
+     - 2,643.7 um2 (17,275 cells, 2,977 flops, 19 clock gates)
      - Area report of the tile's synthesized netlist
    * - Scan flop swap
-     - 0.0729 um2 per flop
+     - 0.0729 um2 per flop, 217 um2
      - SDFHx1 (0.3645 um2) less DFFHQNx1 (0.2916 um2), taken per flop at its
        own drive strength
    * - Taps and end caps
-     - about 50 um2
+     - about 30 um2
      - TAPCELL (0.108 x 0.27 um) at each row end and every 25 um, in about 333
        rows
    * - Placed cell area
-     - sum of the three
+     - 2,891 um2, the sum of the three
      -
    * - Core area
-     - placed / 0.52 + 100 um2
+     - 5,658 um2 (2,891 / 0.52 + 100 um2)
      -
    * - Core side
-     - square root of the core area
-     - rounded up to whole 0.27 um rows
+     - 75.384 x 75.060 um (1,396 sites by 278 rows)
+     - square root of the core area, rounded to whole sites and rows
+   * - Die
+     - 77.544 x 77.220 um
+     - core and a margin of four rows
 
-The plan is a 90 um square. Its 8,100 um2 core holds (8,100 - 100) x 0.52 =
-4,160 um2 of placed cells, about 0.15 um2 for each of the 28,000 planned cells.
+The plan's estimate was a 90 um square holding 28,000 cells. The synthesized
+tile has 17,275 cells at the largest allowed depth, so it comes out at 77.5 um.
+At global placement the tile measured 2,890.4 um2 of cells and 52.00%
+utilization.
 The floorplan check in CI holds the placed tile to 52% plus or minus one point.
 
 
