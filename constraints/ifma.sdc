@@ -7,10 +7,14 @@ set_clock_uncertainty -setup 25 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 
 # Clock pin alignment
-# The outside divider may put an axi_clk edge up to 30 ps either side of its clk edge, so the
-# window is source latency on axi_clk. Paths inside one domain get it back as reconvergence credit.
-set_clock_latency -source -early -30 [get_clocks axi_clk]
-set_clock_latency -source -late 30 [get_clocks axi_clk]
+# The outside divider may put an axi_clk edge up to 30 ps either side of its clk edge. The
+# AXI master runs on that same divided clock, so the window counts only between the two
+# domains and is added to their uncertainty. As source latency on axi_clk it also hit the
+# AXI ports, where no reconvergence credit comes back (60 ps of false hold miss).
+set_clock_uncertainty -setup 55 -from [get_clocks clk] -to [get_clocks axi_clk]
+set_clock_uncertainty -setup 55 -from [get_clocks axi_clk] -to [get_clocks clk]
+set_clock_uncertainty -hold 38 -from [get_clocks clk] -to [get_clocks axi_clk]
+set_clock_uncertainty -hold 38 -from [get_clocks axi_clk] -to [get_clocks clk]
 
 # On-chip variation
 set_timing_derate -early 0.95

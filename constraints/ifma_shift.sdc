@@ -8,9 +8,11 @@ set_clock_uncertainty -setup 25 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 
 # Clock pin alignment
-# Same 30 ps window between the clock pins as in functional mode.
-set_clock_latency -source -early -30 [get_clocks axi_clk]
-set_clock_latency -source -late 30 [get_clocks axi_clk]
+# Same 30 ps window between the two domains as in functional mode
+set_clock_uncertainty -setup 55 -from [get_clocks clk] -to [get_clocks axi_clk]
+set_clock_uncertainty -setup 55 -from [get_clocks axi_clk] -to [get_clocks clk]
+set_clock_uncertainty -hold 38 -from [get_clocks clk] -to [get_clocks axi_clk]
+set_clock_uncertainty -hold 38 -from [get_clocks axi_clk] -to [get_clocks clk]
 
 # On-chip variation
 set_timing_derate -early 0.95

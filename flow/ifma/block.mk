@@ -11,9 +11,10 @@ top_session := $(top_setup) flow/lib/design.tcl flow/lib/libraries.tcl flow/lib/
   flow/lib/reports.tcl constraints/ifma.sdc
 top_synth_settings := $(call top_settings,$$design $$include_dirs $$flavours $$clock_period $$dont_use $$kept_instances)
 top_synth_key := $(call stage_key,$(top_synth_settings),$(top_rtl) flow/ifma/synth.tcl flow/lib/libraries.tcl)
-# The tile's views follow the tile's placed database, so they take its stage key.
-top_views_key := $(call stage_key,$(lane_place_key),$(top_setup) flow/ifma/views.tcl \
-  flow/ifma_lane/setup.tcl constraints/ifma_lane.sdc flow/lib/libraries.tcl)
+# The tile's views are written by the tile's own flow (views-ifma_lane), so the top keys on
+# their content.
+top_views := $(addprefix $(top_build)/views/ifma_lane,.lef _slow.lib _fast.lib _typical.lib)
+top_views_key := $(call stage_key,views,$(top_views))
 top_floorplan_key := $(call stage_key,$(top_synth_key) $(top_views_key),$(top_session) \
   flow/ifma/floorplan.tcl flow/lib/scan_swap.tcl flow/lib/power_grid.tcl)
 top_place_key := $(call stage_key,$(top_floorplan_key),$(top_session) flow/ifma/place.tcl \
@@ -27,17 +28,10 @@ $(top_stamps)/synth.$(top_synth_key):
 	grep -E "Number of cells|Chip area|sequential" $(top_build)/reports/synth_stat.txt
 	touch $@
 
-# One session a corner, so that each model keeps its own corner's delays
-$(top_stamps)/views.$(top_views_key): | place-ifma_lane
-	mkdir -p $(top_stamps) $(top_build)/views
-	rm -f $(top_stamps)/views.*
-	for corner in slow fast typical; do \
-	  $(call top_openroad,flow/ifma/views.tcl,views_$$corner,VIEW_CORNER=$$corner); \
-	done
-	touch $@
+$(top_views):
+	@echo "$@ is missing: make views-ifma_lane writes it"; exit 1
 
-$(top_stamps)/floorplan.$(top_floorplan_key): | $(top_stamps)/synth.$(top_synth_key) \
-  $(top_stamps)/views.$(top_views_key)
+$(top_stamps)/floorplan.$(top_floorplan_key): | $(top_stamps)/synth.$(top_synth_key) $(top_views)
 	rm -f $(top_stamps)/floorplan.* $(top_stamps)/place.*
 	$(call top_openroad,flow/ifma/floorplan.tcl,2_floorplan)
 	touch $@
@@ -48,7 +42,6 @@ $(top_stamps)/place.$(top_place_key): | $(top_stamps)/floorplan.$(top_floorplan_
 	touch $@
 
 synth-ifma: $(top_stamps)/synth.$(top_synth_key)
-views-ifma: $(top_stamps)/views.$(top_views_key)
 floorplan-ifma: $(top_stamps)/floorplan.$(top_floorplan_key)
 place-ifma: $(top_stamps)/place.$(top_place_key)
 
@@ -62,4 +55,4 @@ check-floorplan-ifma: place-ifma
 clean-ifma:
 	rm -rf $(top_build)
 
-.PHONY: synth-ifma views-ifma floorplan-ifma place-ifma bumps-ifma check-floorplan-ifma clean-ifma
+.PHONY: synth-ifma floorplan-ifma place-ifma bumps-ifma check-floorplan-ifma clean-ifma
