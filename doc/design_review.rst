@@ -116,8 +116,11 @@ project's own.
        external divider adds its own delay to ``axi_clk``.
      - Minor
      - The specification sets a window of 30 ps between the rising edges at the
-       two pins, modelled as source latency on ``axi_clk``.
-     - Sign-off timing with that latency at both corners
+       two pins. The constraints add it to the uncertainty of the paths between
+       the two clocks. As source latency on ``axi_clk`` it also struck the AXI
+       ports, whose outside master runs on the same ``axi_clk``, and left a
+       false hold miss of up to 60 ps there.
+     - Sign-off timing with that uncertainty at both corners
    * - R11
      - With ``scan_en`` held at 1 in the flow, OpenSTA passed no clock edge
        through the ASAP7 gating cell, so the shift paths behind the gates went

@@ -711,7 +711,7 @@ The unit is correct only when the core keeps these rules.
    least 8 + k, up to the maximum of 12.
 5. ``axi_clk`` is ``clk`` divided by two, and the rising edges at the two clock
    pins must lie within 30 ps of each other, in either order. The constraints
-   model this as a source latency on ``axi_clk`` of -30 ps early and +30 ps late.
+   add the window to the uncertainty of every path between the two clocks.
 6. ``op_valid`` and the op payload need not stay stable while ``op_ready`` is
    low.
 7. The register file takes every result. ``result_valid`` has no ready, and the

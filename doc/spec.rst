@@ -97,10 +97,12 @@ needed. The worst case is one ``clk`` period in either direction. A path from an
 ``axi_clk`` edge.
 
 The chip must hold the rising edges at the ``clk`` and ``axi_clk`` pins within
-30 ps of each other. The constraints model this window as a source latency on
-``axi_clk`` of -30 ps early and +30 ps late, in every mode. A path between the
-domains is then left with 833 - 30 - 25 = 778 ps. Setup uncertainty is 25 ps
-and hold uncertainty 8 ps on every clock in every mode.
+30 ps of each other. The constraints add this window to the uncertainty of the
+paths between the two domains (55 ps for setup and 38 ps for hold), in every
+mode, and leave the AXI ports alone, since the AXI master outside runs on the
+same ``axi_clk``. A path between the domains is then left with 833 - 55 =
+778 ps. Setup uncertainty is 25 ps and hold uncertainty 8 ps on every clock in
+every mode.
 
 Resets
 ------
