@@ -18,7 +18,17 @@ top_views_key := $(call stage_key,views,$(top_views))
 top_floorplan_key := $(call stage_key,$(top_synth_key) $(top_views_key),$(top_session) \
   flow/ifma/floorplan.tcl flow/lib/scan_swap.tcl flow/lib/power_grid.tcl)
 top_place_key := $(call stage_key,$(top_floorplan_key),$(top_session) flow/ifma/place.tcl \
-  flow/ifma/scan_stitch.tcl)
+  flow/ifma/flow_constraints.tcl flow/ifma/scan_stitch.tcl)
+
+top_cts_key := $(call stage_key,$(top_place_key),$(top_session) flow/ifma/cts.tcl flow/ifma/clock.tcl \
+  flow/ifma/clock_report.tcl flow/ifma/flow_constraints.tcl)
+top_route_key := $(call stage_key,$(top_cts_key),$(top_session) flow/ifma/route.tcl \
+  flow/ifma/clock_report.tcl flow/ifma/flow_constraints.tcl)
+# The tile's own GDS is merged into the top's, so its content is part of the key.
+top_tile_gds := $(lane_build)/6_final.gds
+top_final_key := $(call stage_key,$(top_route_key),$(top_session) flow/ifma/final.tcl \
+  flow/ifma/clock_report.tcl flow/ifma/flow_constraints.tcl $(top_tile_gds))
+top_kit = $(shell echo 'source $(top_setup); source flow/lib/libraries.tcl; puts [list $(1)]' | tclsh)
 
 $(top_stamps)/synth.$(top_synth_key):
 	mkdir -p $(top_stamps) $(top_build)/logs
@@ -41,9 +51,43 @@ $(top_stamps)/place.$(top_place_key): | $(top_stamps)/floorplan.$(top_floorplan_
 	$(call top_openroad,flow/ifma/place.tcl,3_place,QT_QPA_PLATFORM=offscreen)
 	touch $@
 
+$(top_stamps)/cts.$(top_cts_key): | $(top_stamps)/place.$(top_place_key)
+	rm -f $(top_stamps)/cts.*
+	$(call top_openroad,flow/ifma/cts.tcl,4_cts)
+	touch $@
+
+$(top_stamps)/route.$(top_route_key): | $(top_stamps)/cts.$(top_cts_key)
+	rm -f $(top_stamps)/route.*
+	$(call top_openroad,flow/ifma/route.tcl,5_route)
+	touch $@
+
+# GDS from the final DEF with the kit's layer map and the tile's own GDS
+# KLayout finds the technology file's LEFs relative to the DEF's folder, so the file is
+# written there. Each tile instance becomes the tile's routed cell ifma_lane.
+$(top_stamps)/final.$(top_final_key): | $(top_stamps)/route.$(top_route_key) $(top_tile_gds)
+	rm -f $(top_stamps)/final.* $(top_build)/6_final.gds
+	$(call top_openroad,flow/ifma/final.tcl,6_final,QT_QPA_PLATFORM=offscreen)
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py \
+	  --template $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt --output $(top_build)/klayout.lyt \
+	  --lef-files $(call top_kit,$$tech_lef {*}$$cell_lefs) $(top_build)/views/ifma_lane.lef \
+	  --reference-dir $(top_build)
+	$(KLAYOUT) -b -rd design_name=ifma -rd in_def=$(top_build)/6_final.def \
+	  -rd in_files="$(call top_kit,{*}$$cell_gds) $(top_tile_gds)" -rd seal_file= -rd layer_map= \
+	  -rd tech_file=$(top_build)/klayout.lyt -rd out_file=$(top_build)/6_final.gds \
+	  -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(top_build)/logs/6_stream.log
+	! grep -q ERROR $(top_build)/logs/6_stream.log
+	test -s $(top_build)/6_final.gds
+	touch $@
+
+$(top_tile_gds):
+	@echo "$@ is missing: make final-ifma_lane streams it"; exit 1
+
 synth-ifma: $(top_stamps)/synth.$(top_synth_key)
 floorplan-ifma: $(top_stamps)/floorplan.$(top_floorplan_key)
 place-ifma: $(top_stamps)/place.$(top_place_key)
+cts-ifma: $(top_stamps)/cts.$(top_cts_key)
+route-ifma: $(top_stamps)/route.$(top_route_key)
+final-ifma: $(top_stamps)/final.$(top_final_key)
 
 # Bump feed points for sign-off, committed beside their generator
 bumps-ifma: floorplan-ifma
@@ -55,4 +99,4 @@ check-floorplan-ifma: place-ifma
 clean-ifma:
 	rm -rf $(top_build)
 
-.PHONY: synth-ifma floorplan-ifma place-ifma bumps-ifma check-floorplan-ifma clean-ifma
+.PHONY: synth-ifma floorplan-ifma place-ifma cts-ifma route-ifma final-ifma bumps-ifma check-floorplan-ifma clean-ifma

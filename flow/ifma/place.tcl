@@ -8,13 +8,7 @@ foreach corner {slow fast} {
 load_design 2_floorplan.odb
 set_dont_use $dont_use
 
-# Flow constraints
-# scan_en holds still in both modes, so its paths at the core clock are not real, nor are
-# those to the scan outputs that it gates: the flow drops their setup and keeps their hold.
-# The fanout cap makes repair build trees for it and for the wide mux selects.
-set_false_path -setup -from [get_ports scan_en]
-set_false_path -setup -to [get_ports scan_out*]
-set_max_fanout $max_fanout [current_design]
+source flow/ifma/flow_constraints.tcl
 
 # Global placement
 # Not timing driven: the resizer inside it stops on the wide scan enable net (RSZ-2008), and

@@ -59,3 +59,8 @@ set scan_ports {
   clk {32 33 34 35 36 37 38 39 40 41 42 43 44 45 46}
   axi_clk {47}
 }
+
+# Clock tree and repair
+# Hold inside a tile reads 4 to 6 ps worse in flat timing than through its view, so the
+# top repairs hold with a margin beyond that.
+set hold_margin 10

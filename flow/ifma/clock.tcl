@@ -1,0 +1,150 @@
+# Top clock trees
+
+# Clock wires
+# The trees run mostly on M5 at 19 ohm/um, so their wires are estimated there and not at
+# the kit's 51 ohm/um clock default.
+set_wire_rc -clock -layer M5
+set clock_buffers [lmap size {4 8 12} {string cat BUFx$size $cell_suffix}]
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# Tile clock pins off the tree
+# Left on, the builder puts the tiles and the spine's clock gates on one macro tree and
+# delays the gates to the tiles' insertion, so the gated registers came out another gate
+# and sub-tree later (slow corner, 607 ps against 565 at the tiles' registers). The tiles
+# get their own tree below.
+set tile_pins {}
+foreach instance [$block getInsts] {
+  if {[[$instance getMaster] getName] eq $tile} {
+    set pin [$instance findITerm clk]
+    lappend tile_pins $pin
+    $pin disconnect
+  }
+}
+
+# Register trees of clk and axi_clk
+# Each clock gate sits at the root of its own sub-tree, balanced by level against the
+# free-running registers.
+clock_tree_synthesis -root_buf BUFx12$cell_suffix -buf_list $clock_buffers \
+  -sink_clustering_enable -sink_clustering_size 16 -sink_clustering_max_diameter 30 \
+  -balance_levels
+
+# Buffer placed at a point, fed from a net
+proc add_buffer {name master input_net output_net x y} {
+  set block [ord::get_db_block]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  [$buffer findITerm A] connect $input_net
+  [$buffer findITerm Y] connect $output_net
+  $buffer setLocation [expr {round($x)}] [expr {round($y)}]
+  $buffer setPlacementStatus PLACED
+  return $buffer
+}
+
+# One buffer stage on the spine's centre line, returning the net that it drives
+proc add_stage {name input_net x} {
+  set net [odb::dbNet_create [ord::get_db_block] $name]
+  $net setSigType CLOCK
+  add_buffer $name BUFx12$::cell_suffix $input_net $net $x $::spine_y
+  return $net
+}
+
+# Tile tree
+# The builder's second run in one session fails its characterization (CTS-0065), so the
+# tiles' tree is laid out here. A trunk runs from the clk port along the spine's centre line
+# to its middle and splits into two branches of two columns each. Each column's buffer
+# drives its south and its north tile pin, so every pin sees the same stages and wire.
+set clock_port [$block findBTerm clk]
+set port_box [lindex [[lindex [$clock_port getBPins] 0] getBoxes] 0]
+set spine_y [expr {([$port_box yMin] + [$port_box yMax]) / 2}]
+set column_x {}
+foreach pin $tile_pins {
+  set box [$pin getBBox]
+  lappend column_x [expr {([$box xMin] + [$box xMax]) / 2}]
+}
+set column_x [lsort -integer -unique $column_x]
+if {[llength $column_x] != 4} {
+  utl::error FLW 23 "tile clock pins stand at [llength $column_x] x positions, not 4"
+}
+set centre_x [expr {([lindex $column_x 0] + [lindex $column_x 3]) / 2}]
+set trunk_start [expr {[$port_box xMax] + 2 * $dbu}]
+set trunk_stages [expr {int(ceil(double($centre_x - $trunk_start) / (90 * $dbu)))}]
+set net [add_stage clk_tiles_trunk0 [$clock_port getNet] $trunk_start]
+for {set stage 1} {$stage < $trunk_stages} {incr stage} {
+  set net [add_stage clk_tiles_trunk$stage $net \
+    [expr {$trunk_start + $stage * ($centre_x - $trunk_start) / $trunk_stages}]]
+}
+set net [add_stage clk_tiles_centre $net $centre_x]
+set branch(0) [add_stage clk_tiles_west $net [expr {([lindex $column_x 0] + [lindex $column_x 1]) / 2}]]
+set branch(1) [add_stage clk_tiles_east $net [expr {([lindex $column_x 2] + [lindex $column_x 3]) / 2}]]
+for {set column 0} {$column < 4} {incr column} {
+  set x [lindex $column_x $column]
+  set net [add_stage clk_tiles_column$column $branch([expr {$column / 2}]) $x]
+  foreach pin $tile_pins {
+    set box [$pin getBBox]
+    if {([$box xMin] + [$box xMax]) / 2 == $x} {
+      $pin connect $net
+    }
+  }
+}
+estimate_parasitics -placement
+
+# Delay ahead of a register tree
+# Buffers go one at a time between the clock port and the tree's root, each beside the port,
+# until the tree's mean register arrival at the slow corner reaches the target, taken afresh
+# each time because the first buffer also shortens the port's own wire. The tiles' trunk
+# stays on the port.
+proc delay_tree {clock target_command} {
+  set block [ord::get_db_block]
+  set port [$block findBTerm $clock]
+  set box [lindex [[lindex [$port getBPins] 0] getBoxes] 0]
+  set step 0
+  while {[set now [mean_clock_arrival $clock slow]] < [set target [{*}$target_command]] - 6.0} {
+    set count [expr {$step == 0 ? 1 : max(1, int(($target - $now) / 25.0))}]
+    for {set i 0} {$i < $count} {incr i} {
+      set port_net [$port getNet]
+      set delay_net [odb::dbNet_create $block ${clock}_delay$step]
+      $delay_net setSigType CLOCK
+      foreach load [$port_net getITerms] {
+        if {[[$load getInst] getName] ne "clk_tiles_trunk0"} {
+          $load disconnect
+          $load connect $delay_net
+        }
+      }
+      add_buffer ${clock}_delay$step BUFx4$::cell_suffix $port_net $delay_net \
+        [expr {[$box xMax] + (4 + 2 * $step) * $::dbu}] [$box yMin]
+      incr step
+    }
+    estimate_parasitics -placement
+    if {$step > 40} {
+      utl::error FLW 21 "$clock needs over 40 delay buffers to reach $target ps"
+    }
+  }
+  utl::info FLW 22 [format "%s: %d delay buffers for %.1f ps, mean register arrival %.1f ps (slow), %.1f ps (fast)" \
+    $clock $step $target [mean_clock_arrival $clock slow] [mean_clock_arrival $clock fast]]
+}
+
+proc tile_pin_mean {corner} {
+  set sum 0.0
+  set pins [get_pins -of_objects [get_cells -filter "ref_name == $::tile"] -filter "name == clk"]
+  foreach pin $pins {
+    lassign [pin_arrival $pin clk $corner] early late
+    set sum [expr {$sum + ($early + $late) / 2}]
+  }
+  return [expr {$sum / [llength $pins]}]
+}
+
+# clk registers to the tiles' registers
+# The spine's registers should see the clock when the tiles' registers do, at the tile pin
+# plus the tile's own insertion (the middle of its view's clock tree path range).
+proc tile_register_mean {} {
+  lassign [tile_insertion slow] insertion_min insertion_max
+  return [expr {[tile_pin_mean slow] + ($insertion_min + $insertion_max) / 2}]
+}
+set ::clock_tree_built 1
+read_constraints
+delay_tree clk tile_register_mean
+
+# axi_clk to the clk insertion
+delay_tree axi_clk {mean_clock_arrival clk slow}
+
+repair_clock_nets

@@ -1,0 +1,30 @@
+# Top fill and final views
+source flow/lib/design.tcl
+source flow/lib/checks.tcl
+source flow/lib/reports.tcl
+source flow/ifma/clock_report.tcl
+foreach corner {slow fast} {
+  read_liberty -corner $corner $views_dir/${tile}_$corner.lib
+}
+set ::clock_tree_built 1
+load_design 5_route.odb
+source flow/ifma/flow_constraints.tcl
+
+# Fill
+# Plain fillers only, because decap cells placed after routing can break spacing to the
+# wires above them. Taps stay where they are.
+filler_placement [lmap name {FILLERxp5 FILLER} {string cat $name $cell_suffix}]
+check_placement -verbose
+global_connect
+
+save_design 6_final.odb
+write_def $build_dir/6_final.def
+write_verilog $build_dir/6_final.v
+
+# Hand-off parasitics and timing
+extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
+write_spef $build_dir/6_final.spef
+report_corner_timing $build_dir/reports/final_timing.txt
+report_top_clock $build_dir/reports/final_clock.txt
+save_image -width 900 -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+  $build_dir/reports/route.png
