@@ -1,5 +1,5 @@
 # Lane tile sign-off
-include = "signoff/ifma_lane.limits.toml"
+include = ["signoff/ifma_lane.limits.toml", "flow/ifma_lane/landings.toml"]
 design = "designs/ifma_lane.json"
 patience = 4
 
