@@ -26,3 +26,11 @@ ci:
 
 .PHONY: ci
 -include scripts/checks.mk
+
+# Whole sign-off: both levels to GDS, the command at each level, then the project's own checks
+signoff: final-ifma_lane views-ifma_lane final-ifma
+	signoff run signoff/ifma_lane.toml -j 8 --out build/signoff/ifma_lane | tee build/signoff_ifma_lane.log
+	signoff run signoff/ifma.toml -j 8 --out build/signoff/ifma | tee build/signoff_ifma.log
+	$(MAKE) -k checks
+
+.PHONY: signoff
