@@ -133,6 +133,70 @@ proc tile_pin_mean {corner} {
   return [expr {$sum / [llength $pins]}]
 }
 
+# Free-running registers to the gated ones
+# The builder balances the clock gates' pins against the free-running registers and leaves
+# out the gates' own sub-trees, which put the free registers up to 70 ps early. Buffers go
+# ahead of the root of the builder's register tree (clk_regs) until the two groups meet.
+proc behind_gate {pin} {
+  set iterm [sta::sta_to_db_pin $pin]
+  while {1} {
+    set driver [[$iterm getNet] getFirstOutput]
+    if {$driver eq "NULL"} {
+      return 0
+    }
+    set master [[[$driver getInst] getMaster] getName]
+    if {[string match ICG* $master]} {
+      return 1
+    }
+    if {![string match BUF* $master]} {
+      return 0
+    }
+    set iterm [[$driver getInst] findITerm A]
+  }
+}
+
+proc group_means {} {
+  set gated {}
+  set free {}
+  set registers [dict get [::clock_arrival::latencies [::clock_arrival::macros]] clk]
+  dict for {pin corners} $registers {
+    set arrival [sta::time_sta_ui [dict get $corners slow]]
+    if {[behind_gate $pin]} {
+      lappend gated $arrival
+    } else {
+      lappend free $arrival
+    }
+  }
+  return [list [lindex [spread $gated] 1] [lindex [spread $free] 1]]
+}
+
+set ::clock_tree_built 1
+read_constraints
+set regs_root [[[$block findNet clk_regs] getFirstOutput] getInst]
+set step 0
+while {1} {
+  lassign [group_means] gated_mean free_mean
+  if {$free_mean >= $gated_mean - 6.0} break
+  set count [expr {max(1, int(($gated_mean - $free_mean) / 25.0))}]
+  for {set i 0} {$i < $count} {incr i} {
+    set load [$regs_root findITerm A]
+    set input_net [$load getNet]
+    set delay_net [odb::dbNet_create $block clk_regs_delay$step]
+    $delay_net setSigType CLOCK
+    $load disconnect
+    $load connect $delay_net
+    lassign [$regs_root getLocation] x y
+    set regs_root [add_buffer clk_regs_delay$step BUFx4$cell_suffix $input_net $delay_net $x $y]
+    incr step
+  }
+  estimate_parasitics -placement
+  if {$step > 40} {
+    utl::error FLW 24 "free-running registers need over 40 delay buffers"
+  }
+}
+utl::info FLW 25 [format "clk_regs: %d delay buffers, gated registers %.1f ps, free-running %.1f ps (slow)" \
+  $step $gated_mean $free_mean]
+
 # clk registers to the tiles' registers
 # The spine's registers should see the clock when the tiles' registers do, at the tile pin
 # plus the tile's own insertion (the middle of its view's clock tree path range).
@@ -140,8 +204,6 @@ proc tile_register_mean {} {
   lassign [tile_insertion slow] insertion_min insertion_max
   return [expr {[tile_pin_mean slow] + ($insertion_min + $insertion_max) / 2}]
 }
-set ::clock_tree_built 1
-read_constraints
 delay_tree clk tile_register_mean
 
 # axi_clk to the clk insertion
