@@ -5,3 +5,6 @@ lane-03,ifma_lane,detailed placement,-12.7,-921.0,,,,2940.7,0944b55,scan_en to S
 lane-04,ifma_lane,global placement,,,,0.193,,2890.4,b6b5216,clean clone; utilization 52.00%
 lane-05,ifma_lane,detailed placement,0.0,0.0,,,,2937.3,ae31623,ideal clocks; worst reg-to-reg +45.3 in the Booth stage
 top-01,ifma,detailed placement,0.0,0.0,-56,,,2625.6,e149647,ideal clocks; -761/-20136 before repair; hold not repaired
+top-02,ifma,detailed placement,0.0,0.0,,,,2625.3,76ec3d6,current RTL on the placed tile's views; ideal clocks
+top-03,ifma,clock tree,1.2,0.0,9.9,,,3222.7,76ec3d6,placed tile's views; 7144 hold buffers; spine registers 521 ps slow against the tiles' 520
+top-04,ifma,clock tree,1.3,0.0,10.0,,,3045.3,4d87091,routed tile's views; spine register skew 81 ps per side at slow

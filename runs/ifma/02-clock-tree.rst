@@ -97,7 +97,7 @@ and given its tree again on them. The tile's mean insertion fell from 259 to
 223 ps (slow) and 133 ps (fast). The builder's register tree came out less even
 this time, so the free-running registers are now also measured against the
 gated ones, and delay goes ahead of the builder's register tree until the two
-groups meet (one BUFx4 here, 13 ps apart before it).
+groups meet (one BUFx4 here, after which the free-running registers sit 13 ps after the gated ones).
 
 ===============================  ==================  ==================
 figure                           placed tile views   routed tile views
