@@ -33,3 +33,6 @@ foreach corner {slow fast} {
 report_utilization $build_dir/reports/final_utilization.txt
 report_corner_timing $build_dir/reports/final_timing.txt
 report_clock_tree $build_dir/reports/final_clock.txt
+report_to_file $build_dir/reports/final_electrical.txt {
+  report_check_types -max_slew -max_capacitance -violators
+}

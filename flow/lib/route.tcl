@@ -16,20 +16,24 @@ estimate_parasitics -global_routing
 report_corner_timing $build_dir/reports/global_route_timing.txt
 
 # Repair against the global routes
-repair_design
+# On the extracted wires of the tile, setup read 17 ps worse and the scan enable
+# tree's slew 43% higher than on its global routes, so both are repaired here
+# with that much in hand.
+set routed_setup_margin [expr {$setup_margin + 25}]
+repair_design -slew_margin 45 -cap_margin 20
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $build_dir/reports/congestion_repair_design.rpt
 estimate_parasitics -global_routing
-repair_timing -setup -repair_tns 100 -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
+repair_timing -setup -repair_tns 100 -setup_margin $routed_setup_margin
+repair_timing -hold -hold_margin $hold_margin -setup_margin $routed_setup_margin
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $build_dir/reports/congestion_repair_timing.rpt
 
 # Setup lost to hold buffers and legalization
 estimate_parasitics -global_routing
-repair_timing -setup -repair_tns 100 -setup_margin $setup_margin
+repair_timing -setup -repair_tns 100 -setup_margin $routed_setup_margin
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $build_dir/reports/congestion_final.rpt
