@@ -13,8 +13,12 @@ set_dont_use $dont_use
 
 # Global route
 # Signals stay on M2 to M7, and M8 and M9 carry only the supply mesh. The router stops on
-# any overflow, so nothing reaches detailed routing congested.
+# any overflow, so nothing reaches detailed routing congested. M7 is the only signal layer
+# over the tiles, and its straps already take their share, so it is not derated. With a
+# quarter off M7 too, the operand and result wires over the south row still overflowed
+# after 20 extra iterations.
 set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer 0.25
+set_global_routing_layer_adjustment $max_routing_layer 0.0
 pin_access
 global_route -congestion_report_file $build_dir/reports/congestion.rpt -verbose
 estimate_parasitics -global_routing
