@@ -8,4 +8,4 @@ top-01,ifma,detailed placement,0.0,0.0,-56,,,2625.6,e149647,ideal clocks; -761/-
 top-02,ifma,detailed placement,0.0,0.0,,,,2625.3,76ec3d6,current RTL on the placed tile's views; ideal clocks
 top-03,ifma,clock tree,1.2,0.0,9.9,,,3222.7,76ec3d6,placed tile's views; 7144 hold buffers; spine registers 521 ps slow against the tiles' 520
 top-04,ifma,clock tree,1.3,0.0,10.0,,,3045.3,4d87091,routed tile's views; spine register skew 81 ps per side at slow
-top-05,ifma,global route,0.2,0.0,-9.1,0,,,HEAD,M7 not derated; 3163 overflows with a quarter off M7; hold left on column 0 operand inputs at fast
+top-05,ifma,global route,0.2,0.0,-9.1,0,,,78a3169,M7 not derated; 3163 overflows with a quarter off M7; hold left on column 0 operand inputs at fast
