@@ -44,3 +44,19 @@ Before repair on the global routes, the slow corner missed setup by 31.2 ps on
 the scan inputs of the tiles (``scan_in[1]`` to ``u_lane0/scan_in[1]``, one
 buffer across the north row) and hold by 12.4 ps at the fast corner. The tile's
 model keeps its scan input arcs at the core clock whatever ``scan_en`` is.
+
+Repair on the global routes took the slow corner to +0.2 ps (setup) and +6.4 ps
+(hold), with 211 slew buffers and 587 hold buffers. After legalizing them and
+routing again incrementally, ten operand inputs of columns 0 and 1 still missed
+hold at the fast corner, by up to 9.1 ps (``op_multiplicand[96]`` to
+``u_column0/port_multiplicand[84]``). The stage repairs hold once, before that
+last legalization, so these are left for the extracted timing to confirm.
+
+Detailed route
+--------------
+
+Detailed routing runs at six threads. Its first pass took 22 minutes and left
+3,496 violations, mostly on M2 (``Recheck`` 853, ``eolKeepOut`` 700, ``Short``
+474), which the later passes work down. This record was written while those
+passes ran, so the routed violations, the extracted timing, the GDS and the
+sign-off run are not in it.
