@@ -135,8 +135,9 @@ proc tile_pin_mean {corner} {
 
 # Free-running registers to the gated ones
 # The builder balances the clock gates' pins against the free-running registers and leaves
-# out the gates' own sub-trees, which put the free registers up to 70 ps early. Buffers go
-# ahead of the root of the builder's register tree (clk_regs) until the two groups meet.
+# out the gates' own sub-trees, so the two groups can come out apart. Buffers go ahead of
+# the root of the builder's register tree (clk_regs) until the free registers are no more
+# than 6 ps ahead of the gated ones.
 proc behind_gate {pin} {
   set iterm [sta::sta_to_db_pin $pin]
   while {1} {
