@@ -122,4 +122,7 @@ from 424 to 500 ps (slow, middle of early and late). The spine's port registers
 stay within 16 ps of the mean. We left the tree as it is for routing, since the
 flat skew that matters is measured on the routed layout.
 
-No parasitics were extracted at this stage. Clock wires are estimated on M5.
+An early sign-off run on this database (``signoff run signoff/ifma.toml --early
+build/ifma/4_cts.odb``) passes ``lock``, ``placement`` (taps, 19,557 cells),
+``exceptions``, ``constrained`` and ``sdc``. No parasitics were extracted at this
+stage. Clock wires are estimated on M5.
