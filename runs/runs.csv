@@ -9,3 +9,8 @@ top-02,ifma,detailed placement,0.0,0.0,,,,2625.3,76ec3d6,current RTL on the plac
 top-03,ifma,clock tree,1.2,0.0,9.9,,,3222.7,76ec3d6,placed tile's views; 7144 hold buffers; spine registers 521 ps slow against the tiles' 520
 top-04,ifma,clock tree,1.3,0.0,10.0,,,3045.3,4d87091,routed tile's views; spine register skew 81 ps per side at slow
 top-05,ifma,global route,0.2,0.0,-9.1,0,,,78a3169,M7 not derated; 3163 overflows with a quarter off M7; hold left on column 0 operand inputs at fast
+lane-06,ifma_lane,clock tree,12.7,0.0,-2.4,,,3262.5,9fd4442,insertion 259/148 ps SS/FF; hold misses only scan_en to SE; 2061 hold endpoints repaired
+lane-07,ifma_lane,detailed route,-16.7,-120.5,3.2,0,0,3243.5,a01210c,extracted setup 17 ps below the global-route estimate; SE slew up to 458 ps
+lane-08,ifma_lane,signoff,-16.7,,6.4,0,0,3243.5,a21c6a7,first sign-off: slack; electrical and ir VDD 1.22% fail
+lane-09,ifma_lane,detailed route,5.6,0.0,7.3,0,0,3308.3,a248aa1,global-route repair with 25 ps setup and 45% slew margins
+lane-10,ifma_lane,signoff,5.6,0.0,7.3,0,0,3278.6,a248aa1,only ir fails: VDD 1.23% against 0.6% along the pin edge
