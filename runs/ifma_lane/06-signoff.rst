@@ -36,7 +36,6 @@ worst slew over limit        210 pins     none
 clock skew (ps)              59           58
 port skew (ps)               24.6         24.7
 mean insertion, SS (ps)      243          244
-clock-pin slew (ps)          57           49.6
 IR drop VDD                  1.22%        1.23%
 power (mW)                   18.0         18.2
 cell area (um2)              3,243        3,279
