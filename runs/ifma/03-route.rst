@@ -57,6 +57,6 @@ Detailed route
 
 Detailed routing runs at six threads. Its first pass took 22 minutes and left
 3,496 violations, mostly on M2 (``Recheck`` 853, ``eolKeepOut`` 700, ``Short``
-474), which the later passes work down. This record was written while those
+474), which the later passes work down: 364 were left after the second pass. This record was written while those
 passes ran, so the routed violations, the extracted timing, the GDS and the
 sign-off run are not in it.
