@@ -11,25 +11,31 @@ registers.
 
 ![Placed top: two rows of four tiles around the spine](runs/ifma/place.png)
 
-The design is not signed off. It is synthesized and placed at both levels. Clock
-trees, routing, GDS and the full sign-off runs are the next work.
+The design is not signed off. The tile is routed, streamed to GDS and through a
+full sign-off run that passes every check but the static IR drop on VDD. The top
+is placed and has its clock trees, and its routing was under way when these
+figures were taken. The tile's and the top's full sign-off is the next work, and
+so is the tile's power grid along its pin edge.
 
 ## Targets and results
 
 | target | limit | measured | run |
 |---|---|---|---|
-| Throughput, power-virus run | 1 op per cycle | 1.000 | bench `test=power_virus`, b6b5216 |
-| Latency, operand port to result port | at most 11 cycles | 7 cycles, every op not held | bench, b6b5216 |
-| Setup WNS / TNS, slow corner, tile | 0 | 0.0 / 0.0 ps after placement, ideal clocks | lane-05, ae31623 |
-| Setup WNS / TNS, slow corner, top | 0 | 0.0 / 0.0 ps after placement, ideal clocks | top-01, e149647 |
-| Hold, fast corner | 0 | top -56 ps, not yet repaired | top-01, e149647 |
-| Tile utilization at global placement | 52% within one point | 52.00% | lane-04, b6b5216 |
+| Throughput, power-virus run | 1 op per cycle | 1.000 | tile sign-off bench, lane-10, a248aa1 |
+| Latency, operand port to result port | at most 11 cycles | 7 cycles, every op not held | same |
+| Setup WNS / TNS, tile, sign-off | 0 | +5.6 / 0 ps at SS, both modes | lane-10, a248aa1 |
+| Hold WNS, tile, sign-off | 0 | +7.3 ps at FF | lane-10, a248aa1 |
+| Setup / hold, top | 0 | +0.2 ps setup and -9.1 ps hold on global routes, not signed off | top-05, 78a3169 |
+| Static IR drop at 1.0 times power, tile | 0.6% per rail | VDD 1.23%, VSS under 0.5% (open) | lane-10, a248aa1 |
+| Static IR drop at 1.25 times power, tile and top added | 3% per rail | not run | |
+| Tile power, power-virus window | recorded | 18.2 mW | lane-10, a248aa1 |
+| DRC, LVS, router violations, tile | none | 0, pass, 0 | lane-10, a248aa1 |
+| Tile clock skew | 100 ps across the hierarchy | 58 ps within the tile; flat not run | lane-10, a248aa1 |
+| Tile utilization at global placement | 52% within one point | 52.00% (58.5% routed) | lane-04, b6b5216 |
 | Tile cells (planned 28,000) | at most 56,000 | 17,275 at `FWD_DEPTH` 12 | lane-02, 9d7b54f |
 | Top's own cells (planned 15,000) | at most 30,000 | 12,071 | top-01, e149647 |
-| Static IR drop at 1.25 times power-virus power | 3% per rail | not run | |
-| SLVT share per level | at most 28% | 0% (no SLVT cell mapped) | lane-05, top-01 |
-| Intra-domain skew across the hierarchy | at most 100 ps | not run | |
-| Mutants caught | 26 of 30 and 14 of 20 | passed | CI, b6b5216 |
+| SLVT share per level | at most 28% | 0% (no SLVT cell mapped) | own check on the tile's clock tree and the top's placement |
+| Mutants, coverage | 85% and 70%, 90% | pass, pass | tile sign-off lane-10 and CI |
 
 Each run is listed in `runs/runs.csv` with its commit, and the runs that decided
 something have a short record under `runs/`.
@@ -43,13 +49,17 @@ Nothing else is fetched.
 
 ## Building and testing
 
-    make ci                    # the landing checks, about 10 minutes on 15 cores
+    make ci                    # the landing checks, about 12 minutes on 15 cores
     make place-ifma_lane       # tile: synthesis, floorplan, scan, placement
     make place-ifma            # top, on the placed tile's views
     make check-floorplan-ifma_lane check-floorplan-ifma
+    make final-ifma_lane       # tile: clock tree, routing, fill, GDS
+    make signoff               # both levels to GDS, sign-off and the own checks (hours)
+    make checks                # own checks: SLVT, reset and scan simulations, flat timing, skew, IR
 
 `make ci` checks the reference model against plain integer products, runs the
-function sign-off (design rules, the testbench and its mutants) at both levels,
+four-state reset simulation, runs the function sign-off (design rules, the
+testbench, coverage and mutants) at both levels,
 takes the tile through global placement with its design and floorplan checks,
 synthesizes the top and runs the early sign-off of both levels. It ends with a
 line `N passed, N failed`.
