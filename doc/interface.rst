@@ -429,8 +429,6 @@ that B wrote back to the register.
 Lane enables
 ------------
 
-.. check: LANE_ENABLE sampling edge in the clk domain
-
 The ``clk`` domain reads ``LANE_ENABLE`` straight from its ``axi_clk`` flops. An
 op that enters the issue register at ``clk`` edge m uses ``LANE_ENABLE`` as it
 stood just before edge m. An op accepted at edge a and not held enters at edge
@@ -449,15 +447,11 @@ at most three ops wait. When the bit is cleared the waiting ops issue in order
 and ``op_ready`` rises again. Let the write that sets the bit take effect at edge
 w and the write that clears it at edge w2.
 
-.. check: hold in effect from the first clk edge after w, and op_ready edges
-
 The hold is in effect from the first ``clk`` edge after w, so no op issues at
 edges w + 1 to w2. ``op_ready`` is high in the cycle after edge w, so one more op
 can be accepted at edge w + 1. It is low from edge w + 1 to edge w2 + 1 and high
 again in the cycle after edge w2 + 1, so the next op can be accepted at edge
 w2 + 2.
-
-.. check: result delay of held ops
 
 Each op that waited has its ``result_valid`` w2 - w cycles later than it would
 have without the hold. Ops accepted after the hold follow with no gap and their
@@ -543,14 +537,10 @@ is ignored with SLVERR. ``ID`` is constant and no reset changes it.
 ``STATUS`` and ``OP_COUNT`` are read straight from ``clk`` flops over the
 synchronous path, so no ``clk`` event between two ``axi_clk`` edges is lost.
 
-.. check: STATUS busy window
-
 ``STATUS`` busy is 1 in every ``clk`` cycle from the one after an op is accepted
 to its ``result_valid`` cycle, both included. Entries in use is the number of
 valid forwarding entries, and it rises by one at the edge at which a miss enters
 the issue register while an invalid entry remains.
-
-.. check: OP_COUNT read value and clearing edges
 
 A read of ``OP_COUNT`` whose AR handshake completes at edge k returns the number
 of ``result_valid`` cycles that ended at or before edge k and began after the
@@ -566,15 +556,11 @@ writes proceed independently. There is at most one write and one read
 outstanding. While idle, ``axi_awready``, ``axi_wready`` and ``axi_arready`` are
 high.
 
-.. check: write takes effect at the edge that accepts the second of AW and W
-
 A write takes effect at edge w, the ``axi_clk`` edge that completes the second
 of its AW and W transfers (or both). ``axi_bvalid`` is high from the cycle after
 w until the B transfer completes at some edge b. ``axi_awready`` is low after
 its transfer and ``axi_wready`` after its own, both are high again in the cycle
 after b, and the next AW and W can complete at the next ``axi_clk`` edge after b.
-
-.. check: read returns the value just before the AR edge
 
 A read whose AR transfer completes at edge k returns the register as it stood
 just before edge k. ``axi_rvalid`` is high from the cycle after k until the R
@@ -615,12 +601,8 @@ Core reset
 Let s be the first edge at which ``rst_n`` is sampled low and r the first edge
 after it at which ``rst_n`` is sampled high, with r - s at least 16.
 
-.. check: op_ready low from the cycle after s, and the op accepted at s is dropped
-
 ``op_ready`` is low in every cycle from edge s to edge r. An op accepted at edge
 s, while ``op_ready`` was still high, is dropped with the rest.
-
-.. check: which results still appear at the start of a core reset
 
 A result whose ``result_valid`` rises at edge s or earlier is delivered, so
 ``result_valid`` can be high in the cycle after edge s. Every later result of an
@@ -632,12 +614,8 @@ The reset leaves every forwarding entry invalid, in index order. The AXI side
 is not touched. ``LANE_ENABLE``, ``CONTROL`` and ``OP_COUNT`` keep their values,
 and AXI transfers go on and complete as usual.
 
-.. check: STATUS reads zero once the reset has acted
-
 A ``STATUS`` read reports busy 0 and no entries in use for any edge from s + 2
 to r.
-
-.. check: first op accepted at r + 1
 
 ``op_ready`` is high in the cycle after edge r unless the hold bit is set, so the
 first op after the reset can be accepted at edge r + 1, and its
@@ -650,16 +628,12 @@ Let s be the first ``axi_clk`` edge at which ``axi_rst_n`` is sampled low and r
 the first ``axi_clk`` edge after it at which it is sampled high, with r - s at
 least 4 ``axi_clk`` cycles.
 
-.. check: AXI ready and response valids low from the cycle after s
-
 ``axi_awready``, ``axi_wready``, ``axi_arready``, ``axi_bvalid`` and
 ``axi_rvalid`` are low in every cycle from edge s to edge r. A transfer whose
 response has not completed by edge s is dropped with no response, including an
 AW, W or AR transfer that completes at edge s. A write whose second transfer
 completes at edge s has still taken effect, and its value stands until the
 registers are reset at the next ``axi_clk`` edge.
-
-.. check: AXI registers take their reset values at the second axi_clk edge
 
 ``LANE_ENABLE`` becomes 0xFF and ``CONTROL`` becomes 0 at the ``axi_clk`` edge
 after s. An op that enters the issue register after that edge uses all lanes,
@@ -668,8 +642,6 @@ at every ``clk`` edge after s up to and including r.
 
 The op port is not touched. Ops in flight complete with the lane enables they
 issued with, and the forwarding entries keep their contents.
-
-.. check: first AXI transfer accepted at the axi_clk edge after r
 
 The AXI ready outputs are high in the cycle after edge r, so the first AW, W or
 AR after the reset can complete at the next ``axi_clk`` edge after r.
@@ -680,8 +652,6 @@ Both resets
 With both resets asserted together, both sets of effects apply, each at its own
 edges as above. When they end at different times, the op port and the AXI port
 each accept their first transfer by their own rule.
-
-.. check: control outputs known after the second edge of each reset
 
 Every control output is known from the second edge of its reset on, starting
 from any state. That is ``op_ready`` and ``result_valid`` for the core reset and
