@@ -96,6 +96,16 @@ foreach {layer extent} [list M5 $core_width M6 $core_height] {
   add_pdn_stripe -grid tile -layer $layer -width $width -pitch $pitch \
     -spacing [expr {$pitch / 2 - $width}] -offset $offset
 }
+
+# VDD straps along the row edges
+# The rows between the last VDD strap and the pin edge drew their current
+# through M5 alone and dropped 8.6 mV there, twice the drop anywhere else, so a
+# VDD strap runs just inside each row edge. The pair keeps the net symmetric.
+lassign $strap(M6) width pitch
+set edge_inset 0.24
+add_pdn_stripe -grid tile -layer M6 -width $width -nets VDD \
+  -offset $edge_inset -pitch [expr {$core_height - 2 * $edge_inset}] \
+  -number_of_straps 2
 add_pdn_connect -grid tile -layers {M1 M2}
 add_pdn_connect -grid tile -layers {M2 M5}
 add_pdn_connect -grid tile -layers {M5 M6}
