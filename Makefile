@@ -28,9 +28,19 @@ ci:
 -include scripts/checks.mk
 
 # Whole sign-off: both levels to GDS, the command at each level, then the project's own checks
-signoff: final-ifma_lane views-ifma_lane final-ifma
-	signoff run signoff/ifma_lane.toml -j 8 --out build/signoff/ifma_lane | tee build/signoff_ifma_lane.log
-	signoff run signoff/ifma.toml -j 8 --out build/signoff/ifma | tee build/signoff_ifma.log
-	$(MAKE) -k checks
+# The tile's landings and the top's bumps are generated from the layouts and committed, so
+# they are written again here and must come out as committed. Every step runs, and the
+# target fails at the end if any did.
+SIGNOFF_JOBS ?= 8
+signoff: views-ifma_lane landings-ifma_lane final-ifma bumps-ifma
+	status=0; \
+	git diff --exit-code --stat flow/ifma_lane/landings.toml flow/ifma/bumps.toml \
+	  || { echo "generated feed points differ from the committed ones"; status=1; }; \
+	signoff run signoff/ifma_lane.toml -j $(SIGNOFF_JOBS) --record --out build/signoff/ifma_lane \
+	  | tee build/signoff_ifma_lane.log || status=1; \
+	signoff run signoff/ifma.toml -j $(SIGNOFF_JOBS) --record --out build/signoff/ifma \
+	  | tee build/signoff_ifma.log || status=1; \
+	$(MAKE) -k checks || status=1; \
+	exit $$status
 
 .PHONY: signoff
