@@ -40,6 +40,18 @@ so is the tile's power grid along its pin edge.
 Each run is listed in `runs/runs.csv` with its commit, and the runs that decided
 something have a short record under `runs/`.
 
+## RTL freeze
+
+The RTL is frozen at commit b36f2d7, the last change to `rtl/`. The freeze fixes
+the outlines below, which the floorplans derive in the specification. From here
+an RTL change needs a reason from a report, a review or a failing test, and is
+listed with it in the run records.
+
+| level | die (um) | die area (um2) | core (um) |
+|---|---|---|---|
+| `ifma_lane` | 77.544 x 77.220 | 5,988.0 | 75.384 x 75.060 |
+| `ifma` | 350.676 x 191.970 | 67,319.3 | 350.136 x 191.430 |
+
 ## Tools
 
 The project needs the `signoff` command (the sign-off checks, `signoff help`),
