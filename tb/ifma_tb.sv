@@ -178,6 +178,10 @@ module ifma_tb;
   int zero_lane_count = 0;
   int masked_hit_count = 0;
   int most_waiting = 0;
+  int held_source_count = 0;
+  int held_departure = 0;
+  logic [7:0] held_zero_lanes = '0;
+  logic [7:0] held_port_lanes = '0;
   int same_edge_count = 0;
   int later_edge_count = 0;
   int written_edge [64];
@@ -231,9 +235,9 @@ module ifma_tb;
     finished = 1;
     $display("ops accepted %0d, results %0d, dropped by reset %0d, external writes %0d",
              accepted_count, result_count, dropped_count, external_write_count);
-    $display("forwarding: %0d hits forwarded, %0d hits from the port, %0d misses (%0d with op_forward), %0d zeroed lanes, %0d masked hits; at most %0d ops waiting under hold",
+    $display("forwarding: %0d hits forwarded, %0d hits from the port, %0d misses (%0d with op_forward), %0d zeroed lanes, %0d masked hits; at most %0d ops waiting under hold, %0d held ops with another source behind",
              hit_forward_count, hit_port_count, miss_count, miss_forward_count, zero_lane_count,
-             masked_hit_count, most_waiting);
+             masked_hit_count, most_waiting, held_source_count);
     $display("FIGURE cycles %0d", edge_count);
     if (errors == 0) begin
       $display("BENCH PASS");
@@ -720,6 +724,15 @@ module ifma_tb;
       miss_forward_count += op.forward;
     end
     zero_lane_count += $countones(table_model.last_zero_lanes & lanes);
+
+    // An op held in the issue register against the op that waited behind it, counted when their
+    // accumulator sources differ in a lane of the held op
+    if (held_departure != 0 && entry == held_departure && op.accepted <= held_departure - 2 &&
+        ((held_zero_lanes & ~table_model.last_zero_lanes) | (held_port_lanes & table_model.last_zero_lanes)) != 0)
+      held_source_count++;
+    held_departure = departure > entry + 1 ? departure : 0;
+    held_zero_lanes = lanes & table_model.last_zero_lanes;
+    held_port_lanes = table_model.last_hit && op.forward ? 8'h00 : lanes;
     if (result_tag !== op.tag)
       fail($sformatf("result_tag %0d, expected %0d (op accepted at edge %0d)", result_tag, op.tag, op.accepted));
     if (result_data !== expected)
@@ -766,6 +779,7 @@ module ifma_tb;
     end
     table_model.reset();
     last_departure = 0;
+    held_departure = 0;
   endfunction
 
   // Ops that cannot have left the issue register by this edge, held ones included
@@ -1309,6 +1323,34 @@ module ifma_tb;
       wait_cycles(k);
     end
     drain();
+
+    // Held op with another accumulator source than the op behind it. Three producers issue with
+    // some lanes off, and every lane is on again for the ops after them. Their consumers forward
+    // and take zero in those lanes, and ops on new tags, which take the port, alternate with them.
+    // The hold takes effect four edges after the lane write, while the fourth op after the
+    // producers is in the issue register, and the two layouts put either kind there.
+    for (int layout = 0; layout < 2; layout++) begin
+      pick_tags(tags, 7);
+      axi_write(LANE_ENABLE_OFFSET, {24'd0, random_lanes()});
+      drain();
+      align(1);
+      for (int i = 0; i < 3; i++)
+        send_op(tags[i], 1'($urandom), 8'hFF);
+      for (int i = 0; i < 3; i++) begin
+        if (layout == 0)
+          send_op(tags[3 + i], 1'($urandom), 8'hFF);
+        send_op(tags[i], 1'($urandom), 8'hFF);
+        if (layout == 1)
+          send_op(tags[3 + i], 1'($urandom), 8'hFF);
+      end
+      send_op(tags[6], 1'($urandom), 8'hFF);
+      wait_cycles(3);
+      axi_write(LANE_ENABLE_OFFSET, 32'hFF);
+      axi_write(CONTROL_OFFSET, 32'd1);
+      wait_cycles(4);
+      axi_write(CONTROL_OFFSET, 32'd0);
+      drain();
+    end
   endtask
 
   task automatic test_lanes_masks();
@@ -1779,9 +1821,115 @@ module ifma_tb;
       end
   endtask
 
+  task automatic send_forced(logic [7:0] tag);
+    stimulus_t item;
+    item = make_op(tag, 1'($urandom), 8'hFF);
+    item.force_forward = 1;
+    item.forward_value = 1;
+    item.port_value = 1;
+    item.value = random_wide();
+    send(item);
+  endtask
+
+  // Every ordered pair of entries is made the oldest and the next oldest at some miss, and the
+  // next oldest is probed at once, so a victim choice that takes a second entry shows at once.
+  // The plan keeps its own recency order from the index order that the core reset leaves. Each
+  // op forwards against its own port value, so a hit returns the entry and a miss the port.
+  task automatic replacement_pairs();
+    int order [$];
+    logic [7:0] entry_tag [DEPTH];
+    bit paired [DEPTH*DEPTH];
+    int moves [$];
+    logic [7:0] touched [$];
+    int remaining;
+    int cost;
+    int best;
+    int first;
+    int second;
+    int oldest;
+    int next_oldest;
+    int fresh;
+
+    drain();
+    core_reset();
+    fresh = 0;
+    for (int i = 0; i < DEPTH; i++) begin
+      entry_tag[i] = 8'(fresh++);
+      order.push_back(i);
+      send_forced(entry_tag[i]);
+      touched.push_back(entry_tag[i]);
+    end
+    foreach (paired[i])
+      paired[i] = 0;
+
+    remaining = DEPTH * (DEPTH - 1);
+    while (remaining > 0) begin
+      // cheapest uncovered pair, counted in hits that bring it to the front
+      best = DEPTH;
+      for (int p = 0; p < DEPTH; p++)
+        for (int q = 0; q < DEPTH; q++)
+          if (p != q && !paired[order[p] * DEPTH + order[q]]) begin
+            cost = p < q ? q - 1 : DEPTH - 1;
+            if (cost < best) begin
+              best = cost;
+              first = p;
+              second = q;
+            end
+          end
+      oldest = order[first];
+      next_oldest = order[second];
+
+      moves.delete();
+      if (first < second) begin
+        for (int k = 0; k < second; k++)
+          if (k != first)
+            moves.push_back(order[k]);
+      end else begin
+        moves.push_back(next_oldest);
+        foreach (order[k])
+          if (order[k] != oldest && order[k] != next_oldest)
+            moves.push_back(order[k]);
+      end
+      foreach (moves[k]) begin
+        send_forced(entry_tag[moves[k]]);
+        for (int m = 0; m < DEPTH; m++)
+          if (order[m] == moves[k]) begin
+            order.delete(m);
+            break;
+          end
+        order.push_back(moves[k]);
+      end
+
+      // a miss on a tag that no entry holds, then the probe
+      while (8'(fresh) inside {entry_tag})
+        fresh++;
+      entry_tag[oldest] = 8'(fresh++);
+      send_forced(entry_tag[oldest]);
+      touched.push_back(entry_tag[oldest]);
+      void'(order.pop_front());
+      order.push_back(oldest);
+      paired[oldest * DEPTH + next_oldest] = 1;
+      remaining--;
+
+      send_forced(entry_tag[next_oldest]);
+      for (int m = 0; m < DEPTH; m++)
+        if (order[m] == next_oldest) begin
+          order.delete(m);
+          break;
+        end
+      order.push_back(next_oldest);
+    end
+    // forwarding against the port breaks the scheduler's rule, so the unit's results stand
+    drain();
+    foreach (touched[i])
+      sequential[touched[i]] = registers[touched[i]];
+  endtask
+
   task automatic test_external_writes();
     logic [7:0] tags [$];
     stimulus_t item;
+
+    replacement_pairs();
 
     // register 5 cleared by another instruction after its producer finished
     send_write(8'd5, '0);
@@ -1971,7 +2119,8 @@ module ifma_tb;
     case (test)
       "power_virus": require(hit_forward_count >= 2000, "forwarded hits on every op");
       "rotating_tags": require(hit_forward_count > 0 && hit_port_count > 0 && miss_count > 0, "hits and misses");
-      "issue_hold": require(most_waiting >= 3, "ops in the port, skid and issue registers at once");
+      "issue_hold": require(most_waiting >= 3 && held_source_count >= 2,
+                            "ops in the port, skid and issue registers at once, and held ops with another accumulator source behind");
       "lanes_masks": require(zero_lane_count > 0 && masked_hit_count > 0, "zeroed lanes and masked hits");
       "reset_handshake": require(miss_forward_count >= 11 && dropped_count > 0, "dropped ops and forwarded misses");
       "axi_registers": require(same_edge_count > 0 && later_edge_count > 0, "reads at and after the edge of a write to the same register");
