@@ -251,6 +251,92 @@ define_pdn_grid -name tiles -macro -cells $tile -voltage_domains CORE \
 add_pdn_connect -grid tiles -layers {M6 M7} -cut_pitch 0.078
 source flow/lib/power_grid.tcl
 
+# Pins clear of the straps
+# The straps of the top's own rows start at the core's edge, a row inside the die, so a pin
+# under a strap of its own layer breaks end-of-line spacing there. Such a pin moves along its
+# edge to the nearest track two pitches clear of any strap that ends within ten pitches of it.
+set straps [dict create]
+foreach net {VDD VSS} {
+  foreach swire [[$block findNet $net] getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia]} continue
+      dict lappend straps [[$box getTechLayer] getName] [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+}
+set pins {}
+foreach bterm [$block getBTerms] {
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      set layer [$box getTechLayer]
+      if {$layer eq "NULL"} continue
+      set vertical [expr {[$box getDY] > [$box getDX]}]
+      if {$vertical} {
+        set centre [expr {([$box xMin] + [$box xMax]) / 2}]
+        set span [list [$box yMin] [$box yMax]]
+      } else {
+        set centre [expr {([$box yMin] + [$box yMax]) / 2}]
+        set span [list [$box xMin] [$box xMax]]
+      }
+      lappend pins [list [$bterm getName] [$layer getName] $vertical $centre $span [$box getDX] [$box getDY]]
+    }
+  }
+}
+set taken [dict create]
+foreach pin $pins {
+  lassign $pin name layer vertical centre
+  dict set taken $layer,$vertical,$centre 1
+}
+proc pin_is_clear {layer_straps vertical centre span clearance} {
+  lassign $span low high
+  foreach strap $layer_straps {
+    lassign $strap x1 y1 x2 y2
+    if {$vertical} {
+      set across [list $x1 $x2]
+      set along [list $y1 $y2]
+    } else {
+      set across [list $y1 $y2]
+      set along [list $x1 $x2]
+    }
+    if {[lindex $along 0] > $high + 10 * $clearance || [lindex $along 1] < $low - 10 * $clearance} continue
+    set half [expr {([lindex $across 1] - [lindex $across 0]) / 2}]
+    set middle [expr {([lindex $across 0] + [lindex $across 1]) / 2}]
+    if {abs($centre - $middle) < $half + 2 * $clearance} {
+      return 0
+    }
+  }
+  return 1
+}
+set moved 0
+foreach pin $pins {
+  lassign $pin name layer vertical centre span width height
+  if {![dict exists $straps $layer]} continue
+  set tech_layer [$tech findLayer $layer]
+  set pitch [$tech_layer getPitch]
+  if {[pin_is_clear [dict get $straps $layer] $vertical $centre $span $pitch]} continue
+  for {set step 1} {$step < 40} {incr step} {
+    set candidate [expr {$centre + ($step % 2 ? 1 : -1) * (($step + 1) / 2) * $pitch}]
+    if {[dict exists $taken $layer,$vertical,$candidate]} continue
+    if {[pin_is_clear [dict get $straps $layer] $vertical $candidate $span $pitch]} break
+  }
+  if {$step == 40} {
+    utl::error FLW 12 "no track clear of the straps for pin $name on $layer"
+  }
+  lassign $span low high
+  set depth_centre [expr {($low + $high) / 2}]
+  if {$vertical} {
+    set location [list $candidate $depth_centre]
+  } else {
+    set location [list $depth_centre $candidate]
+  }
+  place_pin -pin_name $name -layer $layer -placed_status \
+    -location [lmap value $location {microns $value}] -pin_size [list [microns $width] [microns $height]]
+  dict unset taken $layer,$vertical,$centre
+  dict set taken $layer,$vertical,$candidate 1
+  incr moved
+}
+utl::info FLW 13 "Moved $moved pins clear of the straps."
+
 # Spine slices
 # Each column's port, skid and issue registers are fenced into the spine between its two
 # tiles. Column 0 leaves the spine's west end to the handshake, forwarding and AXI logic.
