@@ -508,7 +508,7 @@ and responds OKAY.
      - RO
      - 0x1F4A_010C
      - [31:16] block code 0x1F4A, [15:8] revision 0x01, [7:0] ``FWD_DEPTH``
-       (8 by default)
+       (12 as built)
    * - 0x04
      - ``LANE_ENABLE``
      - RW
