@@ -29,18 +29,30 @@ ci:
 
 # Whole sign-off: both levels to GDS, the command at each level, then the project's own checks
 # The tile's landings and the top's bumps are generated from the layouts and committed, so
-# they are written again here and must come out as committed. Every step runs, and the
-# target fails at the end if any did.
+# they are written again here and must come out as committed. Each level's verdict goes to a
+# status file (0 only for SIGNOFF PASS), so that every step runs and the target fails at the end if any did. With
+# make -j2 the tile's sign-off runs while the top is built, and the top's waits for it,
+# because its levels check reads the tile's report.
 SIGNOFF_JOBS ?= 8
-signoff: views-ifma_lane landings-ifma_lane final-ifma bumps-ifma
+signoff_level = status=0; \
+  git diff --exit-code --stat $(2) || { echo "$(2) differs from the committed file"; status=1; }; \
+  signoff run signoff/$(1).toml -j $(SIGNOFF_JOBS) --record --out build/signoff/$(1) \
+    | tee build/signoff_$(1).log || status=1; \
+  grep -q "^SIGNOFF PASS" build/signoff_$(1).log || status=1; \
+  echo $$status > build/signoff_$(1).status
+
+signoff-ifma_lane: views-ifma_lane landings-ifma_lane
+	$(call signoff_level,ifma_lane,flow/ifma_lane/landings.toml)
+
+signoff-ifma: final-ifma bumps-ifma | signoff-ifma_lane
+	$(call signoff_level,ifma,flow/ifma/bumps.toml)
+
+signoff: signoff-ifma_lane signoff-ifma
 	status=0; \
-	git diff --exit-code --stat flow/ifma_lane/landings.toml flow/ifma/bumps.toml \
-	  || { echo "generated feed points differ from the committed ones"; status=1; }; \
-	signoff run signoff/ifma_lane.toml -j $(SIGNOFF_JOBS) --record --out build/signoff/ifma_lane \
-	  | tee build/signoff_ifma_lane.log || status=1; \
-	signoff run signoff/ifma.toml -j $(SIGNOFF_JOBS) --record --out build/signoff/ifma \
-	  | tee build/signoff_ifma.log || status=1; \
+	for level in ifma_lane ifma; do \
+	  [ "$$(cat build/signoff_$$level.status)" = 0 ] || { echo "$$level: sign-off did not pass"; status=1; }; \
+	done; \
 	$(MAKE) -k checks || status=1; \
 	exit $$status
 
-.PHONY: signoff
+.PHONY: signoff signoff-ifma_lane signoff-ifma

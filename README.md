@@ -66,7 +66,7 @@ Nothing else is fetched.
     make place-ifma            # top, on the placed tile's views
     make check-floorplan-ifma_lane check-floorplan-ifma
     make final-ifma_lane       # tile: clock tree, routing, fill, GDS
-    make signoff               # both levels to GDS, sign-off and the own checks (hours)
+    make -j2 signoff           # both levels to GDS, sign-off and the own checks (hours)
     make checks                # own checks: SLVT, reset and scan simulations, flat timing, skew, IR
 
 `make ci` checks the reference model against plain integer products, runs the
