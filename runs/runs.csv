@@ -14,3 +14,4 @@ lane-07,ifma_lane,detailed route,-16.7,-120.5,3.2,0,0,3243.5,a01210c,extracted s
 lane-08,ifma_lane,signoff,-16.7,,6.4,0,0,3243.5,a21c6a7,first sign-off: slack; electrical and ir VDD 1.22% fail
 lane-09,ifma_lane,detailed route,5.6,0.0,7.3,0,0,3308.3,a248aa1,global-route repair with 25 ps setup and 45% slew margins
 lane-10,ifma_lane,signoff,5.6,0.0,7.3,0,0,3278.6,a248aa1,only ir fails: VDD 1.23% against 0.6% along the pin edge
+lane-11,ifma_lane,signoff,10.1,0.0,6.8,0,0,3278.6,3914a22,VDD straps along both row edges: ir VDD 0.596% and VSS 0.506% against 0.6%; SIGNOFF PASS (clean-checkout release build)
