@@ -12,8 +12,15 @@ source flow/ifma/flow_constraints.tcl
 
 # Fill
 # Plain fillers only, because decap cells placed after routing can break spacing to the
-# wires above them. Taps stay where they are.
-filler_placement [lmap name {FILLERxp5 FILLER} {string cat $name $cell_suffix}]
+# wires above them. Repair also places RVT cells, and a gap beside one takes RVT fillers,
+# so every flavour's fillers are offered. Taps stay where they are.
+set fillers {}
+foreach flavour $flavours {
+  foreach name {FILLERxp5 FILLER} {
+    lappend fillers ${name}_ASAP7_75t_[string map {VT {}} $flavour]
+  }
+}
+filler_placement $fillers
 check_placement -verbose
 global_connect
 
