@@ -7,7 +7,7 @@ foreach corner {slow fast} {
   read_liberty -corner $corner $views_dir/${tile}_$corner.lib
 }
 set ::clock_tree_built 1
-load_design 5_route.odb
+load_design 5_1_eco.odb
 source flow/ifma/flow_constraints.tcl
 
 # Fill
