@@ -86,10 +86,12 @@ for level in levels:
     else:
         cannot_run(f"missing {database} ({level} is not routed) and {netlist}")
 
+    # Sign-off names its SPEF by its own corners (SS, TT, FF)
+    spef_names = {"slow": ("slow", "SS"), "fast": ("fast", "FF")}
     found = sorted((signoff / "parasitics").glob("*.spef"))
     spef = {}
     for corner in corners:
-        named = [path for path in found if path.stem == corner]
+        named = [path for path in found if path.stem in spef_names[corner]]
         if named:
             spef[corner] = named[0]
         elif len(found) == 1:
