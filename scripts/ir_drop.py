@@ -13,20 +13,34 @@ parser.add_argument("--root", default="build/signoff", help="sign-off output hol
 parser.add_argument("--report", default="build/checks/ir_drop.txt")
 arguments = parser.parse_args()
 
-supply = 0.63
 scale = 1.25
 limit_pct = 3.0
-rails = {"VDD": supply, "VSS": 0.0}
 columns = ["Instance", "Terminal", "Layer", "X location", "Y location", "Voltage"]
 title = f"Static IR drop at {scale} times the power-virus power, each tile instance with the top's drop at its landing"
 lines = []
 root = Path(arguments.root)
 
-paths = {(level, rail): root / level / "ir" / f"{rail}.voltage.csv" for level in ["ifma_lane", "ifma"] for rail in rails}
+paths = {(level, rail): root / level / "ir" / f"{rail}.voltage.csv" for level in ["ifma_lane", "ifma"] for rail in ["VDD", "VSS"]}
 missing = [str(path) for path in paths.values() if not path.is_file()]
 if missing:
     finish(arguments.report, title, lines, "ir_drop_pct", None,
            ["cannot run: missing " + ", ".join(missing) + " (sign-off has not run the ir check at both levels)"])
+
+# Supply of the sign-off solve
+# Sign-off solves the grid at its power corner's supply and gives its limits in percent of it,
+# so the drops here are in percent of the same voltage, read from its script beside each file.
+supplies = set()
+for level in ["ifma_lane", "ifma"]:
+    script = root / level / "ir" / "VDD.tcl"
+    found = re.search(r'set ::so::volts "([0-9.]+)"', script.read_text()) if script.is_file() else None
+    if not found:
+        finish(arguments.report, title, lines, "ir_drop_pct", None, [f"cannot run: no supply voltage in {script}"])
+    supplies.add(float(found[1]))
+if len(supplies) != 1:
+    finish(arguments.report, title, lines, "ir_drop_pct", None,
+           [f"cannot run: the levels were solved at different supplies {sorted(supplies)}"])
+supply = supplies.pop()
+rails = {"VDD": supply, "VSS": 0.0}
 
 
 # Drop at each row of one level and rail: instance, location and volts
@@ -52,7 +66,8 @@ def read_drops(path, level_voltage):
 # Worst per rail
 failures = []
 worst_pct = 0.0
-lines.append(f"Drops are scaled by {scale} (a resistive grid is linear) and given in percent of {supply} V; limit {limit_pct}%.")
+lines.append(f"Drops are scaled by {scale} (a resistive grid is linear) and given in percent of the {supply} V")
+lines.append(f"at which sign-off solved the grid; limit {limit_pct}%.")
 lines.append("A tile instance adds the top's drop at that tile's supply pins (the worst row of u_laneN in the")
 lines.append("top's file) to the tile's own drop.")
 lines.append("")
