@@ -15,3 +15,7 @@ lane-08,ifma_lane,signoff,-16.7,,6.4,0,0,3243.5,a21c6a7,first sign-off: slack; e
 lane-09,ifma_lane,detailed route,5.6,0.0,7.3,0,0,3308.3,a248aa1,global-route repair with 25 ps setup and 45% slew margins
 lane-10,ifma_lane,signoff,5.6,0.0,7.3,0,0,3278.6,a248aa1,only ir fails: VDD 1.23% against 0.6% along the pin edge
 lane-11,ifma_lane,signoff,10.1,0.0,6.8,0,0,3278.6,3914a22,VDD straps along both row edges: ir VDD 0.596% and VSS 0.506% against 0.6%; SIGNOFF PASS (clean-checkout release build)
+top-06,ifma,detailed route,,,,0,0,,3914a22,clean-checkout build on the tile with edge straps; pins moved clear of the straps; 0 violations after 6 passes
+top-07,ifma,signoff,-104.4,,-38.7,0,0,2916.2,3914a22,nets named as instances broke Yosys and SPEF annotation; slew 290 pins; port skew 32 registers
+top-08,ifma,ECO,-103.8,-1647.7,-15.5,0,,,6eed70f,nets renamed; 572 slew and 424 hold buffers; full reroute; only scan outputs miss setup
+top-09,ifma,signoff,-104.1,,-15.7,0,0,3064.7,6eed70f,23 pass; open: scan-output setup, scan-hop hold, 53 slew pins, one port register, VSS drop 2.06%

@@ -9,36 +9,50 @@ the matching element of a third source, one op per cycle at 1.2 GHz in ASAP7
 that holds the operand spine, the forwarding control and the AXI4-Lite
 registers.
 
-![Placed top: two rows of four tiles around the spine](runs/ifma/place.png)
+![Routed top: two rows of four tiles around the spine](runs/ifma/route.png)
 
-The design is not signed off. The tile is routed, streamed to GDS and through a
-full sign-off run that passes every check but the static IR drop on VDD. The top
-is placed and has its clock trees, and its routing was under way when these
-figures were taken. The tile's and the top's full sign-off is the next work, and
-so is the tile's power grid along its pin edge.
+The design is not signed off. Both levels were built from a clean checkout to
+GDS by `make -j2 signoff` (release build, commit 3914a22, resumed at 6eed70f
+for the top's timing ECO and final stage) and run through the whole sign-off.
+The tile passes every check (SIGNOFF PASS, run lane-11). The top passes
+placement, routing, LVS, DRC on the windows drawn, the grid, the bench,
+coverage, mutants, gate-level simulation, equivalence, power and levels, and
+is open on timing, clock-pin skew, slew and the VSS drop (run top-09). Each
+miss is listed with its figure and cause in `signoff/pending`.
 
 ## Targets and results
 
+Figures come from the runs named, on the clean-checkout release build unless
+stated. Top figures are from its second sign-off run (top-09, after the ECO).
+
 | target | limit | measured | run |
 |---|---|---|---|
-| Throughput, power-virus run | 1 op per cycle | 1.000 | tile sign-off bench, lane-10, a248aa1 |
+| Throughput, power-virus run | 1 op per cycle | 1.000 | top-09 bench |
 | Latency, operand port to result port | at most 11 cycles | 7 cycles, every op not held | same |
-| Setup WNS / TNS, tile, sign-off | 0 | +5.6 / 0 ps at SS, both modes | lane-10, a248aa1 |
-| Hold WNS, tile, sign-off | 0 | +7.3 ps at FF | lane-10, a248aa1 |
-| Setup / hold, top | 0 | +0.2 ps setup and -9.1 ps hold on global routes, not signed off | top-05, 78a3169 |
-| Static IR drop at 1.0 times power, tile | 0.6% per rail | VDD 1.23%, VSS under 0.5% (open) | lane-10, a248aa1 |
-| Static IR drop at 1.25 times power, tile and top added | 3% per rail | not run | |
-| Tile power, power-virus window | recorded | 18.2 mW | lane-10, a248aa1 |
-| DRC, LVS, router violations, tile | none | 0, pass, 0 | lane-10, a248aa1 |
-| Tile clock skew | 100 ps across the hierarchy | 58 ps within the tile; flat not run | lane-10, a248aa1 |
-| Tile utilization at global placement | 52% within one point | 52.00% (58.5% routed) | lane-04, b6b5216 |
-| Tile cells (planned 28,000) | at most 56,000 | 17,275 at `FWD_DEPTH` 12 | lane-02, 9d7b54f |
-| Top's own cells (planned 15,000) | at most 30,000 | 12,071 | top-01, e149647 |
-| SLVT share per level | at most 28% | 0% (no SLVT cell mapped) | own check on the tile's clock tree and the top's placement |
-| Mutants, coverage | 85% and 70%, 90% | pass, pass | tile sign-off lane-10 and CI |
+| Setup WNS / TNS, tile | 0 | +10.1 / 0 ps at SS, both modes | lane-11, 3914a22 |
+| Hold WNS, tile | 0 | +6.8 ps at FF | lane-11 |
+| Setup WNS, top, reg to reg and inputs | 0 | passes (worst miss is an output) | top-09, 6eed70f |
+| Output setup, top | 0 | -104.1 ps, 69 scan outputs in the functional mode (open) | top-09 |
+| Hold WNS, top | 0 | -15.7 ps SS, -8.4 ps FF, 4 to 13 scan hops (open) | top-09 |
+| Clock-pin slew at TT | 60 ps | tile 47.5 ps, top passes | lane-11, top-09 |
+| Port-register skew | 41.65 ps | tile 25.7 ps; top 50.3 ps on one register (open) | lane-11, top-09 |
+| Slew | 320 ps | tile passes; top 53 pins up to 405 ps at SS (open) | lane-11, top-09 |
+| Static IR drop at 1.0 times power, tile | 0.6% per rail | VDD 0.596%, VSS 0.506% | lane-11 |
+| Static IR drop at 1.0 times power, top | 1.8% per rail | VDD passes, VSS 2.06% (open) | top-09 |
+| Static IR drop at 1.25 times power, levels added | 3% per rail | 2.899% (VSS at u_lane0; 20.3 mV, of a 0.7 V solve) | own check on top-09 and lane-11 |
+| Flat skew, top and tiles | 100 ps | 83.7 ps (slow, late side) | own check on top-09 and lane-11 |
+| Flat timing, both netlists | 0 | func setup -85.9 ps (scan outputs), hold -8.9 ps (open); shift passes | own check on top-09 and lane-11 |
+| Tile power, power-virus window | recorded | 18.2 mW | lane-11 |
+| DRC, LVS, router violations | none | tile 0, pass, 0; top pass on 144 of 720 windows, pass, 0 | lane-11, top-09 |
+| Utilization | 52% within one point at global placement | tile 52.00% (58.5% routed) | lane-11 |
+| Tile cells (planned 28,000) | at most 56,000 | 17,275 at `FWD_DEPTH` 12 | lane-11 |
+| Top's own cells (planned 15,000) | at most 30,000 | 12,076 synthesized | top-09 |
+| SLVT share per level | at most 28% | 0.00% at both levels | own check on lane-11 and top-09 |
+| Mutants, coverage | 85% and 70%, 90% | top 100% and 95%, lines and branches 100% | top-09, CI |
 
 Each run is listed in `runs/runs.csv` with its commit, and the runs that decided
-something have a short record under `runs/`.
+something have a short record under `runs/`. `runs/signoff.csv` holds the last
+recorded sign-off figures of each level.
 
 ## RTL freeze
 
@@ -61,11 +75,12 @@ Nothing else is fetched.
 
 ## Building and testing
 
-    make ci                    # the landing checks, about 12 minutes on 15 cores
+    make ci                    # the landing checks, 12 to 18 minutes on 15 cores
     make place-ifma_lane       # tile: synthesis, floorplan, scan, placement
-    make place-ifma            # top, on the placed tile's views
-    make check-floorplan-ifma_lane check-floorplan-ifma
     make final-ifma_lane       # tile: clock tree, routing, fill, GDS
+    make views-ifma_lane       # tile: abstract and one timing view a corner, for the top
+    make final-ifma            # top on the routed tile's views: placement to routing, ECO, fill, GDS
+    make check-floorplan-ifma_lane check-floorplan-ifma
     make -j2 signoff           # both levels to GDS, sign-off and the own checks (hours)
     make checks                # own checks: SLVT, reset and scan simulations, flat timing, skew, IR
 
