@@ -16,9 +16,15 @@ GDS by `make -j2 signoff` (release build, commit 3914a22, resumed at 6eed70f
 for the top's timing ECO and final stage) and run through the whole sign-off.
 The tile passes every check (SIGNOFF PASS, run lane-11). The top passes
 placement, routing, LVS, DRC on the windows drawn, the grid, the bench,
-coverage, mutants, gate-level simulation, equivalence, power and levels, and
-is open on timing, clock-pin skew, slew and the VSS drop (run top-09). Each
-miss is listed with its figure and cause in `signoff/pending`.
+coverage, mutants, gate-level simulation, equivalence, power and levels. It is
+open on the setup of the scan outputs, hold on a few scan hops, slew on 53 pins,
+the clock arrival of one port register and the VSS drop (run top-09). Each miss
+is listed with its figure and cause in `signoff/pending`, and
+`runs/ifma/04-first-signoff.rst` gives the causes and the next steps. Of the
+project's own checks, flat timing fails on the same scan outputs and hops, and
+the SLVT share, reset and scan simulations, flat skew and the combined drop
+pass. The drop check was corrected after the release run and run again by hand
+on its files.
 
 ## Targets and results
 
@@ -39,10 +45,10 @@ stated. Top figures are from its second sign-off run (top-09, after the ECO).
 | Slew | 320 ps | tile passes; top 53 pins up to 405 ps at SS (open) | lane-11, top-09 |
 | Static IR drop at 1.0 times power, tile | 0.6% per rail | VDD 0.596%, VSS 0.506% | lane-11 |
 | Static IR drop at 1.0 times power, top | 1.8% per rail | VDD passes, VSS 2.06% (open) | top-09 |
-| Static IR drop at 1.25 times power, levels added | 3% per rail | 2.899% (VSS at u_lane0; 20.3 mV, of a 0.7 V solve) | own check on top-09 and lane-11 |
+| Static IR drop at 1.25 times power, levels added | 3% per rail | 2.899% of the 0.7 V solve (VSS at u_lane0, 20.3 mV, which is 3.22% of 0.63 V) | own check on top-09 and lane-11 |
 | Flat skew, top and tiles | 100 ps | 83.7 ps (slow, late side) | own check on top-09 and lane-11 |
 | Flat timing, both netlists | 0 | func setup -85.9 ps (scan outputs), hold -8.9 ps (open); shift passes | own check on top-09 and lane-11 |
-| Tile power, power-virus window | recorded | 18.2 mW | lane-11 |
+| Power, power-virus window, TT | recorded | tile 18.2 mW; top with eight tiles 169.5 mW | lane-11, top-09 |
 | DRC, LVS, router violations | none | tile 0, pass, 0; top pass on 144 of 720 windows, pass, 0 | lane-11, top-09 |
 | Utilization | 52% within one point at global placement | tile 52.00% (58.5% routed) | lane-11 |
 | Tile cells (planned 28,000) | at most 56,000 | 17,275 at `FWD_DEPTH` 12 | lane-11 |
