@@ -90,6 +90,11 @@ ir_drop_pct = 1.8
 top_layer = "M7"
 top_supply_layer = "M9"
 
+# outline fixed at RTL freeze: 350.676 x 191.970 um, two rows of four tiles around the spine
+[[goal]]
+figure = "die_area_um2"
+max = 67319.3
+
 # one 512-bit op per cycle in the power-virus run
 [[goal]]
 figure = "bench_ops_per_cycle"

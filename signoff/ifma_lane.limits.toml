@@ -26,3 +26,8 @@ ir_drop_pct = 0.6
 [routing]
 top_layer = "M6"
 top_supply_layer = "M6"
+
+# outline fixed at RTL freeze: 77.544 x 77.220 um, 52% utilization at global placement
+[[goal]]
+figure = "die_area_um2"
+max = 5988.0
