@@ -11,6 +11,7 @@ source flow/ifma/flow_constraints.tcl
 set_dont_use $dont_use
 
 source flow/ifma/clock.tcl
+source flow/lib/scan_order.tcl
 
 # Port budgets against the built tree
 set ::clock_tree_built 1

@@ -89,10 +89,19 @@ add_pdn_stripe -grid tile -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid tile -layer M2 -width 0.018 -followpins
 set core_width [expr {[lindex $core_area 2] - [lindex $core_area 0]}]
 set core_height [expr {[lindex $core_area 3] - [lindex $core_area 1]}]
+# On M6 the VDD straps lie symmetric about the centre line. On M5, which a mirrored tile
+# keeps in place, the pairs of straps are centred in the core, so neither side edge is
+# left further from a strap than the other (the first layout left 5.3 um on the east side
+# against 2.6 um on the west, and the drop peaked at the east edge).
 foreach {layer extent} [list M5 $core_width M6 $core_height] {
   lassign $strap($layer) width pitch
   set straps [expr {int(($extent - $width) / $pitch)}]
-  set offset [expr {round(($extent - $straps * $pitch) / 2 * 1000) / 1000.0}]
+  if {$layer eq "M5"} {
+    set span [expr {($straps - 1) * $pitch + $pitch / 2 + $width}]
+    set offset [expr {round(($extent - $span) / 2 * 1000) / 1000.0}]
+  } else {
+    set offset [expr {round(($extent - $straps * $pitch) / 2 * 1000) / 1000.0}]
+  }
   add_pdn_stripe -grid tile -layer $layer -width $width -pitch $pitch \
     -spacing [expr {$pitch / 2 - $width}] -offset $offset
 }
@@ -105,6 +114,15 @@ lassign $strap(M6) width pitch
 set edge_inset 0.24
 add_pdn_stripe -grid tile -layer M6 -width $width -nets VDD \
   -offset $edge_inset -pitch [expr {$core_height - 2 * $edge_inset}] \
+  -number_of_straps 2
+
+# VDD straps along the side edges
+# With the M6 edge straps the drop peaked at the north-east corner (4.17 mV, 0.596% against
+# 0.6%), east of the last M5 VDD strap, where the rows drew their current through M1 and M2
+# alone. A VDD strap on M5 runs just inside each side edge of the core.
+lassign $strap(M5) width pitch
+add_pdn_stripe -grid tile -layer M5 -width $width -nets VDD \
+  -offset $edge_inset -pitch [expr {$core_width - 2 * $edge_inset}] \
   -number_of_straps 2
 add_pdn_connect -grid tile -layers {M1 M2}
 add_pdn_connect -grid tile -layers {M2 M5}

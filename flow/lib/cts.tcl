@@ -6,6 +6,7 @@ load_design 3_place.odb
 set_dont_use $dont_use
 
 source flow/$block/clock.tcl
+source flow/lib/scan_order.tcl
 
 # Port budgets against the built tree
 # The constraints measure the mean clock arrival at the registers once the tree
