@@ -622,6 +622,34 @@ shares divided by 1.25.
 Our per-instance drop script adds the two levels at 1.25 times, per rail, and
 holds every instance to 3%.
 
+Sign-off solves each grid at the kit's nominal 0.7 V, where the workload's power
+is taken, and gives its drops in percent of that supply, so the locked limits
+above are percentages of 0.7 V. Timing is signed at 0.63 V, and a drop comes off
+that supply, so the combined drop at 1.25 times must also stay within 3% of
+0.63 V, which is 18.9 mV on each rail. We build the grids to that figure, so a
+pass never rests on the choice of base, and our script gives the combined worst
+drop of each rail in mV and in percent of both supplies.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Limit at 1.0 times, of 0.7 V
+     - Same in mV
+     - Design target at 1.0 times
+   * - ``ifma_lane``
+     - 0.6%
+     - 4.2 mV
+     - 3.8 mV
+   * - ``ifma``
+     - 1.8%
+     - 12.6 mV
+     - 11.3 mV
+   * - Both, at 1.25 times
+     - 3.0%
+     - 26.3 mV
+     - 18.9 mV
+
 
 Clock structure
 ===============

@@ -57,5 +57,7 @@ selftest-checks:
 	@set -- env $(checks_python) scripts/ir_drop.py --root tests/cases/ir_within \
 	  --report $(selftest_build)/ir_within.txt; $(call expect,ir_within,pass)
 
+-include scripts/ir_maps.mk
+
 .PHONY: check-slvt sim-reset sim-scan-ifma_lane sim-scan-ifma check-flat-timing check-flat-skew
 .PHONY: check-flat-timing-placed check-flat-skew-placed check-ir checks selftest-checks

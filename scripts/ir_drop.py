@@ -15,6 +15,7 @@ arguments = parser.parse_args()
 
 scale = 1.25
 limit_pct = 3.0
+timing_supply = 0.63
 columns = ["Instance", "Terminal", "Layer", "X location", "Y location", "Voltage"]
 title = f"Static IR drop at {scale} times the power-virus power, each tile instance with the top's drop at its landing"
 lines = []
@@ -66,12 +67,14 @@ def read_drops(path, level_voltage):
 # Worst per rail
 failures = []
 worst_pct = 0.0
-lines.append(f"Drops are scaled by {scale} (a resistive grid is linear) and given in percent of the {supply} V")
-lines.append(f"at which sign-off solved the grid; limit {limit_pct}%.")
+lines.append(f"Drops are scaled by {scale} (a resistive grid is linear) and given in mV, in percent of the {supply} V")
+lines.append(f"at which sign-off solved the grid and in percent of the {timing_supply} V at which timing is signed;")
+lines.append(f"limit {limit_pct}% of each, so {1e3 * limit_pct / 100 * min(supply, timing_supply):.1f} mV.")
 lines.append("A tile instance adds the top's drop at that tile's supply pins (the worst row of u_laneN in the")
 lines.append("top's file) to the tile's own drop.")
 lines.append("")
-lines.append(f"{'rail':<5}{'where':<12}{'landing mV':>11}{'own mV':>8}{'total %':>9}  worst instance")
+lines.append(f"{'rail':<5}{'where':<12}{'landing mV':>11}{'own mV':>8}{'total mV':>9}"
+             f"{'% ' + format(supply, 'g') + ' V':>10}{'% ' + format(timing_supply, 'g') + ' V':>10}  worst instance")
 for rail, level_voltage in rails.items():
     top = read_drops(paths["ifma", rail], level_voltage)
     tile = read_drops(paths["ifma_lane", rail], level_voltage)
@@ -99,9 +102,13 @@ for rail, level_voltage in rails.items():
     for copy in sorted(landings):
         results.append((copy, landings[copy], tile_drop, f"{copy}/{tile_instance} ({tile_x:g}, {tile_y:g} in the tile)"))
     for where, landing, drop, instance in results:
-        total_pct = 100 * scale * (landing + drop) / supply
-        worst_pct = max(worst_pct, total_pct)
-        lines.append(f"{rail:<5}{where:<12}{1e3 * landing:>11.2f}{1e3 * drop:>8.2f}{total_pct:>9.3f}  {instance}")
-        if total_pct > limit_pct:
-            failures.append(f"{rail} at {where} {total_pct:.3f}%")
+        total = scale * (landing + drop)
+        total_pct = 100 * total / supply
+        timing_pct = 100 * total / timing_supply
+        worst_pct = max(worst_pct, timing_pct)
+        lines.append(f"{rail:<5}{where:<12}{1e3 * landing:>11.2f}{1e3 * drop:>8.2f}{1e3 * total:>9.2f}"
+                     f"{total_pct:>10.3f}{timing_pct:>10.3f}  {instance}")
+        if total_pct > limit_pct or timing_pct > limit_pct:
+            failures.append(f"{rail} at {where} {1e3 * total:.2f} mV, {total_pct:.3f}% of {supply:g} V, "
+                            f"{timing_pct:.3f}% of {timing_supply:g} V")
 finish(arguments.report, title, lines, "ir_drop_pct", f"{worst_pct:.3f}", failures)

@@ -102,7 +102,6 @@ foreach inst [$block getInsts] {
 
 set report [open $build_dir/reports/scan_chains.txt w]
 set hops_between 0
-set removed 0
 dict for {domain chains} $scan_domains {
   set groups [dict create]
   dict for {key members} $flops {
@@ -175,24 +174,20 @@ dict for {domain chains} $scan_domains {
 }
 close $report
 
-# Buffers left driving nothing, and their nets
-set found 1
-while {$found} {
-  set found 0
+# Buffers left driving nothing
+# They go through the resizer, which keeps a hierarchical netlist consistent: destroying
+# them in the database left the top's module ports dangling and crashed repair_design.
+set removed 0
+for {set pass 0} {$pass < 10} {incr pass} {
+  set names {}
   foreach inst [$block getInsts] {
     if {![scan_is_buffer $inst]} continue
     set output [[$inst findITerm Y] getNet]
     if {$output ne "NULL" && ([llength [$output getITerms]] > 1 || [llength [$output getBTerms]])} continue
-    set input [[$inst findITerm A] getNet]
-    odb::dbInst_destroy $inst
-    if {$output ne "NULL"} {
-      odb::dbNet_destroy $output
-    }
-    if {$input ne "NULL" && ![llength [$input getITerms]] && ![llength [$input getBTerms]]} {
-      odb::dbNet_destroy $input
-    }
-    incr removed
-    set found 1
+    lappend names [$inst getName]
   }
+  if {![llength $names]} break
+  remove_buffers {*}$names
+  incr removed [llength $names]
 }
 utl::info FLW 43 "Stitched the chains again by clock sub-tree: $hops_between hops between sub-trees, $removed buffers left unloaded removed."
