@@ -156,3 +156,49 @@ project's own.
      - ``+test=external_writes``, in which other instructions also write the
        bench's register file and the bench sets ``op_forward`` from its own
        record of ops in flight
+
+Changes from the runs
+=====================
+
+These faults in the plan showed up in the layout runs rather than in review. Each
+fix changed the plan and is now part of the specification.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - L1
+     - The scan chains were stitched by location at placement, so nearly every
+       hop joined registers on two different clock-gate sub-trees. Only the
+       trunk is common to such a pair, the 5% derates act on the rest, and the
+       tile's hold repair put about 2,000 buffers on QN-to-SI hops, where they
+       toggle with the data in the power virus (3,386 at the top).
+     - Moderate
+     - Once the tree is built, each domain's flops are stitched again in order
+       of the clock gate that clocks them, so a chain leaves a sub-tree only a
+       few times (19 times in the tile, 12 at the top).
+     - The tree stage's hold repair count, the scan shift simulation of every
+       chain, and sign-off hold in both modes
+   * - L2
+     - With 1.6 um M8 and M9 straps every 8 um, the top dropped 12.7 mV on VSS
+       at ``u_lane0``'s supply pins and 14.4 mV in the south strip, so the
+       combined drop at 1.25 times was 20.3 mV. That is 2.9% of the 0.7 V at
+       which sign-off solves the grid but 3.2% of the 0.63 V at which timing is
+       signed.
+     - Serious
+     - The mesh uses the layers' widest straps (2.0 um every 6.08 um), and the
+       combined drop is held to 3% of both supplies (18.9 mV).
+     - Sign-off IR drop at both levels, and the per-instance drop script
+   * - L3
+     - The tile's M5 strap pairs were offset from the core's centre, leaving
+       5.3 um without a strap along the east edge. The tile's VDD drop peaked
+       there at 0.596% against its 0.6% share.
+     - Minor
+     - The pairs are centred, and a VDD strap runs just inside each side edge
+       of the core.
+     - Sign-off IR drop of the tile

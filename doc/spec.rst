@@ -576,8 +576,12 @@ IR share and no wider.
 
 The top repeats the tile grid in its own rows (spine, strips and channels), runs
 M7 straps over everything, landing on the tiles' M6 pins, and adds a full M8 and
-M9 mesh. The M7 strap pitch divides the 100 um column pitch, so every tile, plain
-or mirrored, sees the same landing points. The tile's own sign-off run is fed at
+M9 mesh. The M7 strap pitch divides the column pitch, so every tile, plain or
+mirrored, sees the same landing points. The mesh carries the bump current across
+the block, and its straps are as wide as the layers allow (2.0 um, every 6.08 um,
+which keeps the 1.0 um spacing that wide straps need). With 1.6 um straps every
+8 um the top dropped 12.7 mV at the tiles' supply pins, so the combined drop at
+1.25 times reached 20.3 mV, over the 18.9 mV target below. The tile's own sign-off run is fed at
 exactly those landing points on M6, so the M6 run between landings is counted in
 the tile's share.
 

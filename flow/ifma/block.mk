@@ -21,14 +21,12 @@ top_place_key := $(call stage_key,$(top_floorplan_key),$(top_session) flow/ifma/
   flow/ifma/flow_constraints.tcl flow/ifma/scan_stitch.tcl)
 
 top_cts_key := $(call stage_key,$(top_place_key),$(top_session) flow/ifma/cts.tcl flow/ifma/clock.tcl flow/lib/scan_order.tcl \
-  flow/ifma/clock_report.tcl flow/ifma/flow_constraints.tcl)
+  flow/ifma/port_registers.tcl flow/ifma/clock_report.tcl flow/ifma/flow_constraints.tcl)
 top_route_key := $(call stage_key,$(top_cts_key),$(top_session) flow/ifma/route.tcl \
-  flow/ifma/clock_report.tcl flow/ifma/flow_constraints.tcl)
-top_eco_key := $(call stage_key,$(top_route_key),$(top_session) flow/ifma/eco.tcl \
-  flow/ifma/flow_constraints.tcl)
+  flow/ifma/eco.tcl flow/ifma/port_registers.tcl flow/ifma/clock_report.tcl flow/ifma/flow_constraints.tcl)
 # The tile's own GDS is merged into the top's, so its content is part of the key.
 top_tile_gds := $(lane_build)/6_final.gds
-top_final_key := $(call stage_key,$(top_eco_key),$(top_session) flow/ifma/final.tcl \
+top_final_key := $(call stage_key,$(top_route_key),$(top_session) flow/ifma/final.tcl \
   flow/ifma/clock_report.tcl flow/ifma/flow_constraints.tcl $(top_tile_gds))
 top_kit = $(shell echo 'source $(top_setup); source flow/lib/libraries.tcl; puts [list $(1)]' | tclsh)
 
@@ -58,21 +56,16 @@ $(top_stamps)/cts.$(top_cts_key): | $(top_stamps)/place.$(top_place_key)
 	$(call top_openroad,flow/ifma/cts.tcl,4_cts)
 	touch $@
 
+# Routing and the timing ECO on its extracted wires, in one session
 $(top_stamps)/route.$(top_route_key): | $(top_stamps)/cts.$(top_cts_key)
 	rm -f $(top_stamps)/route.*
 	$(call top_openroad,flow/ifma/route.tcl,5_route)
 	touch $@
 
-# Timing ECO on the routed database
-$(top_stamps)/eco.$(top_eco_key): | $(top_stamps)/route.$(top_route_key)
-	rm -f $(top_stamps)/eco.*
-	$(call top_openroad,flow/ifma/eco.tcl,5_1_eco)
-	touch $@
-
 # GDS from the final DEF with the kit's layer map and the tile's own GDS
 # KLayout finds the technology file's LEFs relative to the DEF's folder, so the file is
 # written there. Each tile instance becomes the tile's routed cell ifma_lane.
-$(top_stamps)/final.$(top_final_key): | $(top_stamps)/eco.$(top_eco_key) $(top_tile_gds)
+$(top_stamps)/final.$(top_final_key): | $(top_stamps)/route.$(top_route_key) $(top_tile_gds)
 	rm -f $(top_stamps)/final.* $(top_build)/6_final.gds
 	$(call top_openroad,flow/ifma/final.tcl,6_final,QT_QPA_PLATFORM=offscreen)
 	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py \
@@ -95,7 +88,6 @@ floorplan-ifma: $(top_stamps)/floorplan.$(top_floorplan_key)
 place-ifma: $(top_stamps)/place.$(top_place_key)
 cts-ifma: $(top_stamps)/cts.$(top_cts_key)
 route-ifma: $(top_stamps)/route.$(top_route_key)
-eco-ifma: $(top_stamps)/eco.$(top_eco_key)
 final-ifma: $(top_stamps)/final.$(top_final_key)
 
 # Bump feed points for sign-off, committed beside their generator
@@ -108,4 +100,4 @@ check-floorplan-ifma: place-ifma
 clean-ifma:
 	rm -rf $(top_build)
 
-.PHONY: synth-ifma floorplan-ifma place-ifma cts-ifma route-ifma eco-ifma final-ifma bumps-ifma check-floorplan-ifma clean-ifma
+.PHONY: synth-ifma floorplan-ifma place-ifma cts-ifma route-ifma final-ifma bumps-ifma check-floorplan-ifma clean-ifma

@@ -133,6 +133,75 @@ proc tile_pin_mean {corner} {
   return [expr {$sum / [llength $pins]}]
 }
 
+# Clock gates to the gated mean
+# The builder balances the gates' clock pins by level, not by arrival, and a gate whose pin
+# sits on a later branch clocks its registers late. In column 0 the port registers' gate
+# came 23 ps after the issue registers' gate beside it, and their registers 34 ps after,
+# so every operand input took hold buffers and the port registers drifted towards the
+# port skew limit. A gate whose registers are more than 10 ps off the gated mean moves to
+# the ungated clock net within 30 um that brings them nearest that mean.
+source flow/ifma/port_registers.tcl
+
+proc align_clock_gates {limit reach} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set sums [dict create]
+  dict for {pin corners} [lindex [::clock_arrival::measure clk] 1] {
+    set gate [clock_gate_of [[sta::sta_to_db_pin $pin] getNet]]
+    if {$gate eq ""} continue
+    dict lappend sums $gate [sta::time_sta_ui [dict get $corners slow]]
+  }
+  set all {}
+  dict for {gate times} $sums {
+    lappend all {*}$times
+  }
+  set target [expr {[tcl::mathop::+ {*}$all] / [llength $all]}]
+  set nets {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK" || [string match clk_tiles* [$net getName]]} continue
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} continue
+    if {[clock_gate_of $net] ne ""} continue
+    lassign [pin_arrival [get_pins [[$driver getInst] getName]/Y] clk slow] early late
+    if {$early eq ""} continue
+    lappend nets [list $net [$driver getInst] [expr {($early + $late) / 2}]]
+  }
+  dict for {name times} $sums {
+    set offset [expr {[tcl::mathop::+ {*}$times] / [llength $times] - $target}]
+    if {abs($offset) <= $limit} continue
+    set gate [$block findInst $name]
+    set clock_pin [$gate findITerm CLK]
+    lassign [pin_arrival [get_pins $name/CLK] clk slow] early late
+    set wanted [expr {($early + $late) / 2 - $offset}]
+    lassign [$gate getLocation] x y
+    set best ""
+    set best_error [expr {abs($offset) - 8.0}]
+    foreach candidate $nets {
+      lassign $candidate net driver arrival
+      if {$net eq [$clock_pin getNet]} continue
+      lassign [$driver getLocation] driver_x driver_y
+      if {abs($driver_x - $x) + abs($driver_y - $y) > $reach * $dbu} continue
+      if {abs($arrival - $wanted) < $best_error} {
+        set best $net
+        set best_error [expr {abs($arrival - $wanted)}]
+      }
+    }
+    if {$best eq ""} {
+      utl::info FLW 29 [format "clock gate %s: registers %.1f ps off the gated mean, no better net within %d um" \
+        $name $offset $reach]
+      continue
+    }
+    $clock_pin disconnect
+    $clock_pin connect $best
+    utl::info FLW 30 [format "clock gate %s: registers %.1f ps off the gated mean, moves to %s" \
+      $name $offset [$best getName]]
+  }
+  estimate_parasitics -placement
+}
+set ::clock_tree_built 1
+read_constraints
+align_clock_gates 10.0 30
+
 # Free-running registers to the gated ones
 # The builder balances the clock gates' pins against the free-running registers and leaves
 # out the gates' own sub-trees, so the two groups can come out apart. Buffers go ahead of
@@ -171,8 +240,6 @@ proc group_means {} {
   return [list [lindex [spread $gated] 1] [lindex [spread $free] 1]]
 }
 
-set ::clock_tree_built 1
-read_constraints
 set regs_root [[[$block findNet clk_regs] getFirstOutput] getInst]
 set step 0
 while {1} {
@@ -209,5 +276,15 @@ delay_tree clk tile_register_mean
 
 # axi_clk to the clk insertion
 delay_tree axi_clk {mean_clock_arrival clk slow}
+
+# Port registers near the mean arrival
+# The builder's upper nets can span half the spine (150 um for one net of the free-running
+# tree), so a leaf at the far end of such a net comes some 50 ps after the mean, and a port
+# register on that leaf broke the port skew limit (41.65 ps at the slow corner). A port
+# register more than 20 ps from the mean moves to the leaf net within reach, under the same
+# clock gate, whose registers sit nearest the mean.
+align_port_registers clk 20.0 40
+align_port_registers axi_clk 20.0 40
+estimate_parasitics -placement
 
 repair_clock_nets

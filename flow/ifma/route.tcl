@@ -10,6 +10,20 @@ set ::clock_tree_built 1
 load_design 4_cts.odb
 source flow/ifma/flow_constraints.tcl
 set_dont_use $dont_use
+set block [ord::get_db_block]
+
+# Nets named as instances
+# The clock trunk's nets carry their driver's name, and a SPEF reader takes such a net's
+# nodes for pins of the instance, which leaves the net partly annotated. They are renamed.
+set instance_names [dict create]
+foreach instance [$block getInsts] {
+  dict set instance_names [$instance getName] 1
+}
+foreach net [$block getNets] {
+  if {[dict exists $instance_names [$net getName]]} {
+    $net rename [$net getName]_net
+  }
+}
 
 # Global route
 # Signals stay on M2 to M7, and M8 and M9 carry only the supply mesh. The router stops on
@@ -25,9 +39,15 @@ estimate_parasitics -global_routing
 report_corner_timing $build_dir/reports/global_route_timing.txt
 
 # Repair against the global routes
-repair_design
-repair_timing -setup -repair_tns 100 -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin -max_buffer_percent 100
+# On the first routed top, the extracted wires over the tiles read up to 46 ps slower than
+# their global-route estimate (scan_out[18], -58 against -104 ps) and 53 pins broke the
+# 320 ps slew limit by up to 27%. Their resistance and capacitance per micron agree with
+# the estimate within 10%, so the gap comes with the detailed routes' slew on long M7 runs.
+# Repair here keeps that much in hand.
+set routed_setup_margin [expr {$setup_margin + 20}]
+repair_design -slew_margin 30 -cap_margin 20
+repair_timing -setup -repair_tns 100 -setup_margin $routed_setup_margin
+repair_timing -hold -hold_margin $hold_margin -setup_margin $routed_setup_margin -max_buffer_percent 100
 global_route -start_incremental
 detailed_placement -max_displacement {60 60}
 global_route -end_incremental -congestion_report_file $build_dir/reports/congestion_repaired.rpt
@@ -43,7 +63,15 @@ save_design 5_route.odb
 
 # Timing on extracted parasitics
 # The extractor drops the router's patches from the database, so it runs only after the
-# database is saved.
+# database is saved. The timer sees its result only once it is read back, at each corner.
+# Nets that the ECO changes are estimated from their placement until they are extracted.
+estimate_parasitics -placement
 extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
+write_spef $build_dir/5_route.spef
+foreach corner {slow fast} {
+  read_spef -corner $corner $build_dir/5_route.spef
+}
 report_corner_timing $build_dir/reports/route_timing.txt
 report_top_clock $build_dir/reports/route_clock.txt
+
+source flow/ifma/eco.tcl

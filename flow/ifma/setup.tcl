@@ -37,8 +37,12 @@ set scan_enable scan_en
 set strap(M5) {0.12 5.4}
 set strap(M6) {0.288 5.4}
 set m7_straps_per_column 12
-set mesh_width 1.6
-set mesh_pitch 8.0
+# M8 and M9 spread the bump current over the whole block. With 1.6 um straps every 8 um the
+# top dropped 12.7 mV at the tiles' supply pins and 14.4 mV in the south strip. The straps
+# are now the layers' widest (2.0 um), and the spacing rule for straps 1 um and wider
+# (1.0 um) sets the pitch.
+set mesh_width 2.0
+set mesh_pitch 6.08
 set bump_pitch 50.0
 set bump_pad 16.0
 
