@@ -27,6 +27,7 @@ ci:
 .PHONY: ci
 -include scripts/checks.mk
 -include tests/long.mk
+-include flow/handoff.mk
 
 # Whole sign-off: both levels to GDS, the command at each level, then the project's own checks
 # The tile's landings and the top's bumps are generated from the layouts and committed, so

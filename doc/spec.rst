@@ -586,7 +586,7 @@ exactly those landing points on M6, so the M6 run between landings is counted in
 the tile's share.
 
 Bumps stand on a 50 um grid over the whole block, VDD and VSS alternating. The
-outline holds about 8 x 4 = 32 of them, 16 on each net. Each bump is modelled as
+grid is centred on the outline, which holds 7 x 4 = 28 of them, 14 on each net. Each bump is modelled as
 the sign-off source points on the M9 straps under a 16 um pad, so every pad must
 cover at least one M9 strap of its own net.
 
@@ -638,9 +638,9 @@ drop of each rail in mV and in percent of both supplies.
    :header-rows: 1
 
    * - Level
-     - Limit at 1.0 times, of 0.7 V
+     - Limit, of 0.7 V
      - Same in mV
-     - Design target at 1.0 times
+     - Target, 3% of 0.63 V shared
    * - ``ifma_lane``
      - 0.6%
      - 4.2 mV
@@ -651,7 +651,7 @@ drop of each rail in mV and in percent of both supplies.
      - 11.3 mV
    * - Both, at 1.25 times
      - 3.0%
-     - 26.3 mV
+     - 21.0 mV
      - 18.9 mV
 
 

@@ -1,0 +1,653 @@
+================================
+Mullingar-IFMA integration notes
+================================
+
+Mullingar-IFMA (``ifma``) is the packed 52-bit integer multiply-accumulate unit of
+the server core. It accepts one op in every ``clk`` cycle at 1.2 GHz, multiplies
+the low 52 bits of the eight 64-bit elements of two 512-bit sources, adds the low
+or high half of each product to a third source and returns the result seven
+cycles later. The block is 350.676 x 191.970 um (67,319.3 um2), with its core one
+0.27 um row inside the die edge. It contains eight hardened lane tiles
+(``ifma_lane``, 77.544 x 77.220 um, ``u_lane0`` to ``u_lane7``) in two rows of
+four. The north row is mirrored (MX), so every tile's pin edge faces the 25.11 um
+spine between the rows, which holds the operand registers, the forwarding control
+and the AXI4-Lite registers. Strips about 6 um deep along the south, west and north
+edges hold the port buffers. Signals use M1 to M7 (the tiles route up to M6 and the
+top on M2 to M7). M8 and M9 carry only the power mesh, and the M9 straps are the
+block's supply pins. Setup is timed at the slow corner (SS, 0.63 V, 100 C).
+
+
+Pins
+====
+
+Every port is on the south, west or north edge, and the east edge has none. The
+budgets below are the external delays of the top's functional constraints. They
+count from the mean clock arrival at the block's own port registers, so the
+block's clock insertion delay is not part of them (see Clocks). The minimum
+external delay is 0 on every port, so each input must cover its register's hold
+time inside. The constraints drive every input from a BUFx4_ASAP7_75t_R and load
+every output with 10 fF. In the ``shift`` mode every port has 3,000 ps in and out
+against 10 ns clocks.
+
+A pin that would stand under a supply strap of its own layer is moved a few tracks
+along its edge, so the positions below are those of the even spread to within a
+few tracks. Element e of a 512-bit bus is bits 64e+63 to 64e.
+
+Operands and results
+--------------------
+
+These are on the south edge, on M3, M5 and M7 in turn. Each element's bits stand
+under its tile's column (column c holds elements 2c and 2c+1), in the order of the
+tile pins they feed or come from, with the column's two elements side by side.
+Column c spreads its 512 pins (521 in column 0) from x = 1.62 + 87.264c um to
+x = 88.884 + 87.264c um. ``result_valid`` and ``result_tag`` stand at the west end
+of column 0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 6 8 14 42
+
+   * - Port
+     - Dir
+     - Clock
+     - Budget (ps)
+     - Note
+   * - ``op_multiplicand[511:0]``
+     - in
+     - ``clk``
+     - 375
+     - Bits 63:52 of each element are not read
+   * - ``op_multiplier[511:0]``
+     - in
+     - ``clk``
+     - 375
+     - Bits 63:52 of each element are not read
+   * - ``op_accumulator[511:0]``
+     - in
+     - ``clk``
+     - 375
+     -
+   * - ``result_valid``, ``result_tag[7:0]``
+     - out
+     - ``clk``
+     - 420
+     - West end of the edge
+   * - ``result_data[511:0]``
+     - out
+     - ``clk``
+     - 420
+     -
+
+Handshake, clocks and resets
+----------------------------
+
+These are on the west edge, on M4 and M6 in turn at a pitch of 0.384 um (eight M4
+tracks). From the south they run ``op_valid``, ``op_ready``, ``op_high``,
+``op_forward``, ``op_mask``, ``op_tag``, ``rst_n``, ``scan_en``, ``clk``,
+``axi_clk``, ``axi_rst_n`` and then the AXI4-Lite ports. ``clk`` stands on the
+spine's centre line, at about y = 96.0 um on M4, with ``axi_clk`` next to it on
+M6. The 123 west pins span y from about 87.3 to 134.6 um.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 38 6 10 12 34
+
+   * - Port
+     - Dir
+     - Clock
+     - Budget (ps)
+     - Note
+   * - ``clk``
+     - in
+     -
+     -
+     - Core clock, 833 ps
+   * - ``axi_clk``
+     - in
+     -
+     -
+     - ``clk`` divided by two, 1666 ps
+   * - ``rst_n``
+     - in
+     - ``clk``
+     - 450
+     - Synchronous, active low
+   * - ``axi_rst_n``
+     - in
+     - ``axi_clk``
+     - 667
+     - Synchronous, active low
+   * - ``scan_en``
+     - in
+     - ``clk``
+     - 450
+     - 0 in functional mode
+   * - ``op_valid``, ``op_high``, ``op_forward``, ``op_mask[7:0]``,
+       ``op_tag[7:0]``
+     - in
+     - ``clk``
+     - 450
+     -
+   * - ``op_ready``
+     - out
+     - ``clk``
+     - 450
+     -
+
+AXI4-Lite
+---------
+
+The slave is on the west edge north of the clocks, on M4 and M6 in turn. Every
+AXI port has 667 ps in and out against ``axi_clk``. There is no ``awprot`` or
+``arprot``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 34 34 16
+
+   * - Channel
+     - Inputs
+     - Outputs
+     - Not used
+   * - Write address
+     - ``axi_awvalid``, ``axi_awaddr[7:0]``
+     - ``axi_awready``
+     - ``axi_awaddr[1:0]``
+   * - Write data
+     - ``axi_wvalid``, ``axi_wdata[31:0]``, ``axi_wstrb[3:0]``
+     - ``axi_wready``
+     - ``axi_wdata[31:8]``, ``axi_wstrb[3:1]``
+   * - Write response
+     - ``axi_bready``
+     - ``axi_bvalid``, ``axi_bresp[1:0]``
+     - ``axi_bresp[0]`` is always 0
+   * - Read address
+     - ``axi_arvalid``, ``axi_araddr[7:0]``
+     - ``axi_arready``
+     - ``axi_araddr[1:0]``
+   * - Read data
+     - ``axi_rready``
+     - ``axi_rvalid``, ``axi_rdata[31:0]``, ``axi_rresp[1:0]``
+     - ``axi_rresp[0]`` is always 0
+
+Scan ports
+----------
+
+The scan ports are on the north edge, on M5 and M7 in turn, spread from x = 6.48 to
+345.816 um. Each tile's eight scan pins stand over its column, the top's ``clk``
+chains are spread evenly along the edge and the ``axi_clk`` chain stands at the
+west end.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 6 12 20 28
+
+   * - Port
+     - Dir
+     - Clock
+     - Budget in ``func`` (ps)
+     - Budget in ``shift`` (ps)
+   * - ``scan_in[46:0]``
+     - in
+     - ``clk``
+     - 450
+     - 3,000
+   * - ``scan_out[46:0]``
+     - out
+     - ``clk``
+     - 450
+     - 3,000
+   * - ``scan_in[47]``, ``scan_out[47]``
+     - in, out
+     - ``axi_clk``
+     - 450
+     - 3,000
+
+
+Clocks
+======
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period in ``func``
+     - Period in ``shift``
+     - Source
+   * - ``clk``
+     - 833 ps (1.2 GHz)
+     - 10 ns
+     - Core clock
+   * - ``axi_clk``
+     - 1666 ps (600 MHz)
+     - 10 ns
+     - ``clk`` divided by two outside the block
+
+Every rising edge of ``axi_clk`` must fall on a rising edge of ``clk``. The
+constraints define both clocks at their pins in phase and time the paths between
+them as synchronous paths, so there is no synchronizer inside. The chip must hold
+the rising edges at the two pins within 30 ps of each other, in either order.
+That window is added to the uncertainty of the paths between the two clocks only,
+in both directions and both modes, which gives 55 ps for setup (25 + 30) and 38 ps
+for hold (8 + 30). A crossing is then left with 833 - 55 = 778 ps. The AXI ports
+are not charged with the window, because the AXI master outside runs on the same
+``axi_clk``. Every other path has 25 ps of setup and 8 ps of hold uncertainty and a
+5% derate, early and late.
+
+Inside, ``clk`` runs as a buffered trunk from its pin along the spine to the
+spine's centre, where it splits into a balanced tree to the eight tile clock pins.
+The spine's own register tree is delayed at the pin until its registers see the
+clock when the tiles' registers do, and the small ``axi_clk`` tree at the west end
+is delayed to the same arrival. Because the port budgets count from the mean
+arrival at the port registers, the chip's tree must treat each clock pin as a sink
+with the block's insertion delay, so that the core's registers and the block's
+port registers see an edge together.
+
+The recorded insertion figures are below, as mean register clock arrivals from
+the clock pin. They come from different builds, and the top's clock stage has
+changed since top-09 (its clock gates and port registers are now moved towards the
+mean arrival), so the release figures at both corners will come from the release
+run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 14 14 32
+
+   * - Figure
+     - SS
+     - FF
+     - Run
+   * - ``clk``, port registers, at sign-off (the budgets' reference)
+     - 426.3 ps
+     - not recorded
+     - top-09 (6eed70f)
+   * - ``clk``, the top's 4,474 registers, clock-tree stage
+     - 468.9 ps
+     - not recorded
+     - release build at 3914a22, finished as top-09
+   * - ``clk``, tile clock pins (early)
+     - 232.0 to 232.8 ps
+     - not recorded
+     - release build at 3914a22
+   * - ``clk``, tile pin to tile registers (tile's own insertion range)
+     - 182.4 to 249.4 ps
+     - not recorded
+     - release build at 3914a22
+   * - ``clk``, the top's registers, clock-tree stage
+     - 471.3 ps
+     - 281.1 ps
+     - top-04 (4d87091), earlier tile views
+   * - ``axi_clk``, the top's registers, clock-tree stage
+     - 471.5 ps
+     - 271.3 ps
+     - top-04 (4d87091)
+   * - Tile alone, ``clk`` pin to the mean register arrival, no driving cell on
+       the clock pin
+     - 223.4 ps (165.8 ps at TT)
+     - 133.2 ps
+     - tile views written from the lane-10 database (a248aa1)
+
+
+Resets and the scheduler
+========================
+
+Both resets are synchronous and active low, taken only while their clock runs, and
+registered once inside before they act. Either domain can be reset while the
+other's clock keeps running.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Clock
+     - Minimum length
+   * - ``rst_n``
+     - ``clk``
+     - 16 ``clk`` cycles
+   * - ``axi_rst_n``
+     - ``axi_clk``
+     - 4 ``axi_clk`` cycles (8 ``clk`` cycles)
+
+Both resets must be applied after power-up, because ``op_ready`` depends on the
+issue hold bit, which only the AXI reset sets to a known value. The core reset
+leaves the AXI registers alone, and the AXI reset leaves the op port alone. An op
+dropped by a core reset never writes its destination, and the core must treat it
+as not executed. With no hold, if s is the first edge at which ``rst_n`` is
+sampled low, ops accepted at edge s - 7 or earlier complete and ops accepted from
+edge s - 6 on are dropped. The behaviour of each reset is given in the
+Mullingar-IFMA interface specification, section Resets.
+
+The scheduler and the core must keep these rules, which the Mullingar-IFMA
+interface specification gives in full under Integration requirements:
+
+1. A result is visible through the core's bypass to an op accepted at edge a + 9 or
+   later, where a is the edge at which its own op was accepted.
+2. ``op_forward`` is 1 when the newest value of register ``op_tag`` is the result of
+   an op that this unit accepted and that the source read producing
+   ``op_accumulator`` did not see, and 0 otherwise. A write to the register by any
+   other instruction, or by the core's other IFMA unit, makes it 0. With no hold it
+   is 1 only when the newest writer of ``op_tag`` was accepted at one of the eight
+   edges just before. The operands and ``op_forward`` of an op must agree in the
+   cycle in which it is accepted.
+3. ``FWD_DEPTH`` must be at least the latency plus one, which is 8 with the latency
+   of 7 and the bypass of rule 1. A bypass k cycles later than rule 1 needs a depth
+   of 8 + k. The block is built with ``FWD_DEPTH`` 12 (``ID`` register bits 7:0), so
+   it covers a bypass up to four cycles later.
+4. ``op_ready`` falls only during a core reset and while the issue hold bit of
+   ``CONTROL`` is set, never for forwarding. ``op_valid`` and the payload need not
+   stay stable while it is low, and only an op present at an accepting edge counts.
+5. ``result_valid`` has no ready, so the register file must take every result. With
+   no hold it is high in exactly the cycle after edge a + 7.
+
+
+Power
+=====
+
+Bumps stand on a 50 um grid of 7 columns by 4 rows, centred on the block, with VDD
+and VSS alternating in both directions (14 bumps on each net, VDD at the south-west
+corner). Their centres are at x = 25.3 + 50i um (i = 0 to 6) and y = 21.0 + 50j um
+(j = 0 to 3). Each bump is a 16 um pad on M9 that covers at least one M9 strap of
+its own net.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 14 42 30
+
+   * - Layer
+     - Direction
+     - Use
+     - Width and pitch per net (um)
+   * - M1, M2
+     - along the rows
+     - Rails of the 0.27 um rows, in the tiles and the top's own rows
+     - 0.018
+   * - M5
+     - vertical
+     - Straps in the tiles and the top's own rows
+     - 0.12 every 5.4
+   * - M6
+     - horizontal
+     - Straps, and the tiles' supply pins
+     - 0.288 every 5.4
+   * - M7
+     - vertical
+     - Straps over the whole block, landing on the tiles' M6 pins 1.818 um (VDD)
+       and 5.454 um (VSS) into each tile, then every 7.272 um
+     - 0.544 every 7.272 (12 to the 87.264 um column pitch)
+   * - M8
+     - horizontal
+     - Mesh over the whole block
+     - 2.0 every 6.08
+   * - M9
+     - vertical
+     - Mesh over the whole block, supply pins, bump pads
+     - 2.0 every 6.08
+
+The limit is a static drop of 3% on VDD and on VSS at 1.25 times the power-virus
+power, at every instance. A cell in a tile sees the top's drop at its tile's
+landings plus the tile's own drop, so the two levels share the 3%, and the top,
+which carries the current of all eight tiles from the bumps, takes three quarters.
+Sign-off solves each level's grid at the kit's nominal 0.7 V with 1.0 times the
+workload's power, so its limits are the shares divided by 1.25. Timing is signed at
+0.63 V, so the combined drop at 1.25 times is also held to 3% of 0.63 V, which is
+18.9 mV on each rail. The derivation is in the Mullingar-IFMA specification,
+section IR drop split.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Share at 1.25 times
+     - Limit at 1.0 times, of 0.7 V
+     - Same in mV
+   * - ``ifma_lane``
+     - 0.75%
+     - 0.6%
+     - 4.2 mV
+   * - ``ifma``
+     - 2.25%
+     - 1.8%
+     - 12.6 mV
+   * - Both, added at 1.25 times
+     - 3.0%, and at most 18.9 mV
+     -
+     -
+
+Power and current
+-----------------
+
+.. note::
+
+   These figures are copied from the worst-drop table (Static IR drop and supply
+   current) generated from runs lane-11 (3914a22) and top-09 (6eed70f), and from
+   the README's Targets and results. Run top-09 was built with the earlier mesh of
+   1.6 um M8 and M9 straps every 8 um, not the mesh above. Every figure here will
+   be replaced by the release run's.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 32 24
+
+   * - Figure
+     - Value
+     - Run
+   * - Power, power-virus window, TT, one tile
+     - 18.2 mW
+     - lane-11
+   * - Power, power-virus window, TT, block with eight tiles
+     - 169.5 mW
+     - top-09
+   * - Current per rail at 0.7 V, one tile
+     - 26.01 mA
+     - lane-11
+   * - Current per rail at 0.7 V, block
+     - 242.17 mA
+     - top-09
+   * - Worst bump, VDD (column 4, row 2)
+     - 26.559 mA, 33.198 mA at 1.25 times
+     - top-09
+   * - Worst bump, VSS (column 4, row 1)
+     - 25.133 mA, 31.416 mA at 1.25 times
+     - top-09
+   * - Drop at 1.0 times, tile, VDD and VSS
+     - 4.17 mV (0.596%) and 3.54 mV (0.506%)
+     - lane-11
+   * - Drop at 1.0 times, top, VDD and VSS
+     - 12.34 mV (1.763%) and 14.42 mV (2.060%)
+     - top-09
+   * - Drop at 1.25 times, levels added, VDD and VSS
+     - 18.63 mV (2.661%) and 20.30 mV (2.899%)
+     - lane-11 and top-09
+
+Percentages are of 0.7 V. Bumps are counted by column from the west and row from
+the south, from 0.
+
+
+Monitor keep-out
+================
+
+Each tile carries a 10 x 10 um keep-out for the chip's voltage-droop and thermal
+monitor. In the tile's own frame, with the pin edge to the north, its centre lies
+at 0.30 of the tile width from the west side and 0.65 of the depth from the pin
+edge, at (23.263, 27.027) um. The box spans x from 18.263 to 28.263 um and y from
+22.027 to 32.027 um. In a mirrored (MX) tile it lies at the same distance from the
+pin edge, which now faces south, so measured from the lower edge of the placed
+tile it spans y from 45.193 to 55.193 um, with x unchanged.
+
+Its place in the block follows from the tile origins of the floorplan (the lower
+left corner of each placed tile):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tile
+     - Row
+     - Orientation
+     - Origin (um)
+     - Keep-out x (um)
+     - Keep-out y (um)
+   * - ``u_lane0``
+     - south
+     - R0
+     - 6.480, 6.210
+     - 24.743 to 34.743
+     - 28.237 to 38.237
+   * - ``u_lane1``
+     - north
+     - MX
+     - 6.480, 108.540
+     - 24.743 to 34.743
+     - 153.733 to 163.733
+   * - ``u_lane2``
+     - south
+     - R0
+     - 93.744, 6.210
+     - 112.007 to 122.007
+     - 28.237 to 38.237
+   * - ``u_lane3``
+     - north
+     - MX
+     - 93.744, 108.540
+     - 112.007 to 122.007
+     - 153.733 to 163.733
+   * - ``u_lane4``
+     - south
+     - R0
+     - 181.008, 6.210
+     - 199.271 to 209.271
+     - 28.237 to 38.237
+   * - ``u_lane5``
+     - north
+     - MX
+     - 181.008, 108.540
+     - 199.271 to 209.271
+     - 153.733 to 163.733
+   * - ``u_lane6``
+     - south
+     - R0
+     - 268.272, 6.210
+     - 286.535 to 296.535
+     - 28.237 to 38.237
+   * - ``u_lane7``
+     - north
+     - MX
+     - 268.272, 108.540
+     - 286.535 to 296.535
+     - 153.733 to 163.733
+
+The box is a hard placement blockage, and the tile's rows stop at it, so it holds
+no cell, tap or rail. It is a routing blockage on M1 to M4 (``keep_out_layers``).
+Nothing in the specification or the floorplan connects the monitor, so the block
+leaves routing to it to the chip, and no layer over the box is kept free. M5 and M6
+carry the tile's straps and its signal routing over it, M7 carries the top's
+straps and signal wires, and M8 and M9 the mesh. Note that the tile's abstract, as
+the top reads it, obstructs M1 to M6 over the whole tile, so the opening on M1 to
+M4 shows only in the layout. A connection from above would need tracks and vias
+kept clear through M5 to M9 in both the tile and the top.
+
+
+Scan
+====
+
+Every flop is a scan flop (SDFH), and the block has 48 chains, each with its own
+``scan_in`` and ``scan_out`` bit. No chain mixes clock domains.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 36 12 24
+
+   * - ``scan_in`` and ``scan_out`` bits
+     - Chains
+     - Clock
+     - Flops per chain
+   * - 4t+3 to 4t, for t = 0 to 7
+     - Chains 0 to 3 of tile ``u_lane<t>``
+     - ``clk``
+     - one of 745, three of 744
+   * - 46 to 32
+     - The top's ``clk`` chains 0 to 14
+     - ``clk``
+     - 298 or 299
+   * - 47
+     - The top's ``axi_clk`` chain
+     - ``axi_clk``
+     - 63
+
+The tile's four chains (744 or 745 flops) are from the scan shift simulation of
+runs lane-11 and top-09. The lengths of the top's own chains come from the scan
+shift simulation of a placed working build, not from a numbered run, and the
+release run's report will replace them. The specification sets them at under 300
+each, and the 4,474 ``clk`` flops of the release build at 3914a22 split 15 ways
+give 298 or 299. The longest chain takes 745 shift cycles, 7.45 us at 100 MHz. SDFH
+has only an inverting output, so a chain of odd length returns its input
+inverted.
+
+In the ``shift`` mode ``scan_en`` is 1 and both clocks run at 10 ns (100 MHz), in
+phase. The ports keep their 3,000 ps budgets (see Pins), against ``axi_clk`` for
+the AXI ports and bit 47 and against ``clk`` for the rest. Uncertainty and
+derates are those of the functional mode, with the 30 ps window between the clocks
+as before. The clock gates have their test enable tied to ``scan_en``, so every
+gated register shifts. In functional mode ``scan_en`` must be 0, and each
+``scan_out`` bit is then held low by a gate with ``scan_en`` at its port.
+
+The flow swaps the flops for scan flops after the floorplan and stitches the chains
+by location after placement. Once the clock tree is built it stitches each
+domain's flops again in order of the clock gate whose sub-tree clocks them, keeping
+the ports and lengths, so a chain leaves a sub-tree only a few times and few
+scan hops need hold buffers. The chain order is therefore fixed only in the
+routed netlist, and the hand-off views contain no separate scan description, so
+test patterns must take the order from the Verilog netlist.
+
+
+Hand-off views
+==============
+
+The views are built by ``make handoff`` after ``make signoff``, from a clean
+checkout, into one folder per level, ``build/handoff/ifma/`` for the block and
+``build/handoff/ifma_lane/`` for the tile.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Contents
+   * - GDS
+     - The layout
+   * - LEF
+     - The abstract
+   * - Liberty
+     - Timing models at the slow, typical and fast corners
+   * - Verilog
+     - The netlist, with and without supply connections
+   * - SPEF
+     - Extracted parasitics, one file per corner
+   * - SDC
+     - Constraints, one file per mode (``func`` and ``shift``)
+   * - IR
+     - The IR drop maps and the worst-drop table
+
+Read first the README's Targets and results and ``signoff/pending``, which give
+the state of the last sign-off runs and what is still open. Then take the
+functional SDC and the slow Liberty for the port budgets and the clock arrival,
+the LEF abstract for the floorplan, and the IR maps with the worst-drop table for
+the supply.
+
+
+Open items
+==========
+
+The block is not signed off. The tile passes its sign-off (SIGNOFF PASS at run
+lane-11). At run top-09 the top failed its sign-off on the setup of the scan
+outputs in the functional mode, hold on a few scan hops, slew on pins of the wires
+over the tiles, the clock arrival of one port register and the VSS drop against
+the top's 1.8%. At the same run the project's flat timing failed on the same scan
+outputs and hops, and the combined VSS drop at 1.25 times was 20.3 mV, over the
+18.9 mV design figure. Each sign-off miss is listed in ``signoff/pending`` with its
+figure and cause, and the README's Targets and results gives the figures of the
+runs named there.
+
+Since top-09 the top's mesh has been widened to 2.0 um straps every 6.08 um, the
+scan outputs are timed from placement on, the clock gates and port registers are
+moved towards the mean arrival, and the repair margins have changed. None of this
+has been through a numbered sign-off run yet, so every top figure in these notes
+will change with the release run.

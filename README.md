@@ -85,10 +85,14 @@ Nothing else is fetched.
     make place-ifma_lane       # tile: synthesis, floorplan, scan, placement
     make final-ifma_lane       # tile: clock tree, routing, fill, GDS
     make views-ifma_lane       # tile: abstract and one timing view a corner, for the top
-    make final-ifma            # top on the routed tile's views: placement to routing, ECO, fill, GDS
+    make final-ifma            # top on the routed tile's views: placement, routing with its ECO, fill, GDS
     make check-floorplan-ifma_lane check-floorplan-ifma
     make -j2 signoff           # both levels to GDS, sign-off and the own checks (hours)
     make checks                # own checks: SLVT, reset and scan simulations, flat timing, skew, IR
+    make ir-maps IR_TILE_RUN=lane-12 IR_TILE_COMMIT=... IR_TOP_RUN=top-10 IR_TOP_COMMIT=...
+                               # drop maps and the worst-drop table under runs/ir/, from sign-off's solves
+    make handoff               # views for chip integration under build/handoff/, after make signoff
+    make test-op-count         # OP_COUNT read back over 2^21 results (about 20 s, also in make ci)
 
 `make ci` checks the reference model against plain integer products, runs the
 four-state reset simulation, runs the function sign-off (design rules, the
