@@ -23,7 +23,8 @@ lane_place_key := $(call stage_key,$(lane_repair_key),$(lane_session) flow/lib/d
 lane_cts_key := $(call stage_key,$(lane_place_key),$(lane_session) flow/lib/cts.tcl flow/ifma_lane/clock.tcl \
   flow/lib/scan_order.tcl)
 lane_route_key := $(call stage_key,$(lane_cts_key),$(lane_session) flow/lib/route.tcl)
-lane_final_key := $(call stage_key,$(lane_route_key),$(lane_session) flow/lib/final.tcl)
+lane_eco_key := $(call stage_key,$(lane_route_key),$(lane_session) flow/lib/eco.tcl)
+lane_final_key := $(call stage_key,$(lane_eco_key),$(lane_session) flow/lib/final.tcl)
 lane_views_key := $(call stage_key,$(lane_final_key),flow/ifma/views.tcl flow/ifma/setup.tcl \
   $(lane_setup) flow/lib/libraries.tcl constraints/ifma_lane.sdc)
 
@@ -65,11 +66,17 @@ $(lane_stamps)/route.$(lane_route_key): | $(lane_stamps)/cts.$(lane_cts_key)
 	$(call lane_openroad,flow/lib/route.tcl,5_route)
 	touch $@
 
+# Flavour swaps on the routed tile
+$(lane_stamps)/eco.$(lane_eco_key): | $(lane_stamps)/route.$(lane_route_key)
+	rm -f $(lane_stamps)/eco.*
+	$(call lane_openroad,flow/lib/eco.tcl,5_1_eco)
+	touch $@
+
 # GDS from the final DEF with the kit's layer map
 # KLayout finds the technology file's LEFs relative to the DEF's folder, so the
 # file is written there. The stock merge keeps each kit cell as an instance of
 # the kit's own layout and fails on a cell without one.
-$(lane_stamps)/final.$(lane_final_key): | $(lane_stamps)/route.$(lane_route_key)
+$(lane_stamps)/final.$(lane_final_key): | $(lane_stamps)/eco.$(lane_eco_key)
 	rm -f $(lane_stamps)/final.* $(lane_build)/6_final.gds
 	$(call lane_openroad,flow/lib/final.tcl,6_final)
 	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py \
@@ -99,6 +106,7 @@ repair-ifma_lane: $(lane_stamps)/repair.$(lane_repair_key)
 place-ifma_lane: $(lane_stamps)/place.$(lane_place_key)
 cts-ifma_lane: $(lane_stamps)/cts.$(lane_cts_key)
 route-ifma_lane: $(lane_stamps)/route.$(lane_route_key)
+eco-ifma_lane: $(lane_stamps)/eco.$(lane_eco_key)
 final-ifma_lane: $(lane_stamps)/final.$(lane_final_key)
 views-ifma_lane: $(lane_stamps)/views.$(lane_views_key)
 
@@ -134,5 +142,5 @@ clean-ifma_lane:
 	rm -rf $(lane_build)
 
 .PHONY: synth-ifma_lane floorplan-ifma_lane global-place-ifma_lane repair-ifma_lane place-ifma_lane
-.PHONY: cts-ifma_lane route-ifma_lane final-ifma_lane views-ifma_lane landings-ifma_lane picture-route-ifma_lane
+.PHONY: cts-ifma_lane route-ifma_lane eco-ifma_lane final-ifma_lane views-ifma_lane landings-ifma_lane picture-route-ifma_lane
 .PHONY: check-design-ifma_lane check-floorplan-ifma_lane ci-ifma_lane picture-ifma_lane clean-ifma_lane

@@ -3,7 +3,7 @@ source flow/lib/design.tcl
 source flow/lib/checks.tcl
 source flow/lib/reports.tcl
 set ::clock_tree_built 1
-load_design 5_route.odb
+load_design 5_1_eco.odb
 
 # Fill
 # Plain fillers only, because decap cells placed after routing can break
