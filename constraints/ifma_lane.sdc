@@ -47,12 +47,20 @@ set_output_delay {*}$outside -min 0 [get_ports result_data*]
 # Scan
 # Scan ports switch only at the shift rate. These budgets keep the shift paths
 # in view for repair at the functional clock, and the shift mode replaces them
-# with the tester's.
+# with the tester's. The tile's timing view has an arc from clk to scan_out
+# whatever scan_en is, so the top times its scan outputs in the functional mode
+# against its 450 ps budget. Leaving 150 ps for the top's wire from the tile's
+# edge to the north edge, scan_out must leave the tile within 833 - 25 - 600 =
+# 208 ps of the mean clock arrival. At 100 ps the end of a chain deep in the
+# tile reached its pin 495 ps after the clock pin, and the top missed by 25 ps.
 if {![info exists scan_budget]} {
   set scan_budget 100
+}
+if {![info exists scan_output_budget]} {
+  set scan_output_budget 600
 }
 set scan_inputs [get_ports {scan_en scan_in*}]
 set_input_delay {*}$outside -max $scan_budget $scan_inputs
 set_input_delay {*}$outside -min 0 $scan_inputs
-set_output_delay {*}$outside -max $scan_budget [get_ports scan_out*]
+set_output_delay {*}$outside -max $scan_output_budget [get_ports scan_out*]
 set_output_delay {*}$outside -min 0 [get_ports scan_out*]

@@ -195,10 +195,12 @@ fix changed the plan and is now part of the specification.
        combined drop is held to 3% of both supplies (18.9 mV).
      - Sign-off IR drop at both levels, and the per-instance drop script
    * - L3
-     - The tile's M5 strap pairs were offset from the core's centre, leaving
-       5.3 um without a strap along the east edge. The tile's VDD drop peaked
-       there at 0.596% against its 0.6% share.
+     - The tile's M5 strap pairs left 5.3 um without a strap along the east
+       edge of the core. The tile's VDD drop peaked there at 0.596% against its
+       0.6% share. Centring the pairs instead moved the VDD strap beside the
+       keep-out 4.4 um away from the rows that end at it, and the drop there
+       rose to 0.619%.
      - Minor
-     - The pairs are centred, and a VDD strap runs just inside each side edge
-       of the core.
+     - The pairs stay where they were, and a VDD strap runs just inside each
+       side edge of the core.
      - Sign-off IR drop of the tile

@@ -89,19 +89,13 @@ add_pdn_stripe -grid tile -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid tile -layer M2 -width 0.018 -followpins
 set core_width [expr {[lindex $core_area 2] - [lindex $core_area 0]}]
 set core_height [expr {[lindex $core_area 3] - [lindex $core_area 1]}]
-# On M6 the VDD straps lie symmetric about the centre line. On M5, which a mirrored tile
-# keeps in place, the pairs of straps are centred in the core, so neither side edge is
-# left further from a strap than the other (the first layout left 5.3 um on the east side
-# against 2.6 um on the west, and the drop peaked at the east edge).
+# The M5 pairs keep a VDD strap 1.1 um west of the keep-out, whose rows end at its edge and
+# are fed from one side only. Centring the pairs moved that strap 4.4 um away, and the
+# drop there rose to 0.619% (run lane-12).
 foreach {layer extent} [list M5 $core_width M6 $core_height] {
   lassign $strap($layer) width pitch
   set straps [expr {int(($extent - $width) / $pitch)}]
-  if {$layer eq "M5"} {
-    set span [expr {($straps - 1) * $pitch + $pitch / 2 + $width}]
-    set offset [expr {round(($extent - $span) / 2 * 1000) / 1000.0}]
-  } else {
-    set offset [expr {round(($extent - $straps * $pitch) / 2 * 1000) / 1000.0}]
-  }
+  set offset [expr {round(($extent - $straps * $pitch) / 2 * 1000) / 1000.0}]
   add_pdn_stripe -grid tile -layer $layer -width $width -pitch $pitch \
     -spacing [expr {$pitch / 2 - $width}] -offset $offset
 }
@@ -118,8 +112,8 @@ add_pdn_stripe -grid tile -layer M6 -width $width -nets VDD \
 
 # VDD straps along the side edges
 # With the M6 edge straps the drop peaked at the north-east corner (4.17 mV, 0.596% against
-# 0.6%), east of the last M5 VDD strap, where the rows drew their current through M1 and M2
-# alone. A VDD strap on M5 runs just inside each side edge of the core.
+# 0.6%), where the last M5 VDD strap stood 5.3 um inside the core's edge and the rows drew
+# their current through M1 and M2 alone. A VDD strap on M5 runs just inside each side edge.
 lassign $strap(M5) width pitch
 add_pdn_stripe -grid tile -layer M5 -width $width -nets VDD \
   -offset $edge_inset -pitch [expr {$core_width - 2 * $edge_inset}] \
