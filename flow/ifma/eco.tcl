@@ -82,7 +82,7 @@ for {set round 1} {$round <= 2} {incr round} {
   }
   utl::info FLW 50 "ECO round $round: [llength $changed] cells added or resized, [dict size $nets] nets routed again."
   global_route -end_incremental -congestion_report_file $build_dir/reports/congestion_eco$round.rpt
-  set_thread_count 6
+  set_thread_count $routing_threads
   detailed_route -output_drc $build_dir/reports/eco_route_drc$round.rpt -verbose 1
   set_thread_count $threads
   save_design 5_1_eco.odb

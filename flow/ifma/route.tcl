@@ -76,7 +76,9 @@ estimate_parasitics -global_routing
 report_corner_timing $build_dir/reports/global_route_repaired_timing.txt
 
 # Detailed route
-set_thread_count 6
+# The router gets 12 threads; the count stays fixed, so that a run repeats.
+set routing_threads 12
+set_thread_count $routing_threads
 detailed_route -output_drc $build_dir/reports/route_drc.rpt -drc_report_iter_step 5 -verbose 1
 save_design 5_route.odb
 
