@@ -19,3 +19,5 @@ top-06,ifma,detailed route,,,,0,0,,3914a22,clean-checkout build on the tile with
 top-07,ifma,signoff,-104.4,,-38.7,0,0,2916.2,3914a22,nets named as instances broke Yosys and SPEF annotation; slew 290 pins; port skew 32 registers
 top-08,ifma,ECO,-103.8,-1647.7,-15.5,0,,,6eed70f,nets renamed; 572 slew and 424 hold buffers; full reroute; only scan outputs miss setup
 top-09,ifma,signoff,-104.1,,-15.7,0,0,3064.7,6eed70f,23 pass; open: scan-output setup, scan-hop hold, 53 slew pins, one port register, VSS drop 2.06%
+lane-12,ifma_lane,signoff,14.2,0.0,7.2,0,0,3129.8,a036d80,chains stitched again by clock sub-tree (860 hold buffers against 2824); M5 pairs centred and side-edge VDD straps; 7 RVT to LVT swaps took setup from -4.4 to +14.2 ps; SIGNOFF FAIL on ir VDD 0.619% beside the keep-out
+lane-13,ifma_lane,signoff,18.6,0.0,2.6,0,0,3136.3,decd76b,M5 pairs back beside the keep-out with the side-edge straps; scan outputs within 208 ps of the mean clock; ir VDD 0.475% VSS 0.501%; SIGNOFF PASS 27 checks (clean-checkout release build)

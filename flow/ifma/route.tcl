@@ -25,14 +25,14 @@ foreach net [$block getNets] {
   }
 }
 
-# Buffers at the tiles' scan outputs
-# Repair does not rebuffer a net that a block drives, so each tile's scan_out drove the whole
-# wire to the north edge itself: 22 fF, and 549 ps from the tile's clock pin at the slow
-# corner, which missed the 450 ps output budget by 35 ps after placement. A buffer goes at
-# each of these pins, where the tile's edge meets the spine.
+# Buffers at the tiles' outputs
+# Repair does not rebuffer a net that a block drives, so each tile output drove its whole
+# wire itself: a scan output 22 fF to the north edge (549 ps from the tile's clock pin, 35 ps
+# over the 450 ps budget after placement), and a result output of a north tile the run
+# across the spine and the south tile (65 ps over the 420 ps budget once extracted). A
+# buffer goes at each output pin, where the tile's edge meets the spine.
 foreach cell [get_cells -filter "ref_name == $tile"] {
   foreach pin [get_pins -of_objects $cell -filter "direction == output"] {
-    if {![string match scan_out* [get_property $pin lib_pin_name]]} continue
     set box [[sta::sta_to_db_pin $pin] getBBox]
     set name [string map {[ _ ] {}} "[get_full_name $cell]_[get_property $pin lib_pin_name]"]
     insert_buffer -buffer_cell BUFx4$cell_suffix -net [get_nets -of_objects $pin] \

@@ -25,7 +25,7 @@ tile::
     [INFO RSZ-0046] Found 379 endpoints with hold violations.
     [INFO RSZ-0032] Inserted 350 hold buffers.
 
-Of the hold buffers left in the routed tile, 49 are on scan hops. Most of the
+After the tree stage of lane-12, 49 hold buffers were on scan hops. Most of the
 rest delay the issue inputs into the input registers, whose clock arrives after
 the mean that the input delays refer to. We did not balance the gated sub-trees
 with delay cells, because the hop count, not their spread, decided the buffer
@@ -77,12 +77,19 @@ Figures
 figure                          lane-11          lane-12          lane-13
 ==============================  ===============  ===============  ===============
 commit                          3914a22          a036d80          decd76b
-hold buffers, routed tile       2,824            860
-cell area (um2)                 3,278.6          3,129.8
-power, power-virus window (mW)  18.20            18.10
-setup WNS, SS (ps)              +10.1            +14.2
-hold WNS, FF (ps)               +6.8             +7.2
-clock skew (ps)                 58.5             51.7
-IR drop VDD / VSS               0.596% / 0.506%  0.619% / 0.519%
-verdict                         PASS             FAIL (ir)
+hold buffers, routed tile       2,824            860              857
+cell area (um2)                 3,278.6          3,129.8          3,136.3
+power, power-virus window (mW)  18.20            18.10            18.07
+setup WNS, SS (ps)              +10.1            +14.2            +18.6
+hold WNS, FF (ps)               +6.8             +7.2             +2.6
+clock skew (ps)                 58.5             51.7             58.3
+IR drop VDD / VSS               0.596% / 0.506%  0.619% / 0.519%  0.475% / 0.501%
+verdict                         PASS (25)        FAIL (ir)        PASS (27)
 ==============================  ===============  ===============  ===============
+
+lane-11 and lane-13 are clean-checkout release builds signed off with
+``make -j2 signoff``. lane-13 ran in a checkout beside the locked limits, so its
+lock check ran and passed (27 checks); lane-11's clone had none to compare. In
+lane-13 the swap stage found setup already met and swapped nothing. Its worst
+VDD drop moved to the north edge (3.32 mV at a clock buffer), and the worst VSS
+drop, 3.51 mV, is the cell beside the keep-out that lane-11 also reported.
