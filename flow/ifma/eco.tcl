@@ -8,13 +8,6 @@ source flow/ifma/port_registers.tcl
 set eco_setup_margin 5
 set eco_hold_margin 10
 
-proc read_extraction {name} {
-  extract_parasitics -ext_model_file $::kit_dir/rcx_patterns.rules
-  write_spef $::build_dir/$name.spef
-  foreach corner {slow fast} {
-    read_spef -corner $corner $::build_dir/$name.spef
-  }
-}
 
 for {set round 1} {$round <= 2} {incr round} {
   set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]

@@ -255,6 +255,8 @@ source flow/lib/power_grid.tcl
 # The straps of the top's own rows start at the core's edge, a row inside the die, so a pin
 # under a strap of its own layer breaks end-of-line spacing there. Such a pin moves along its
 # edge to the nearest track two pitches clear of any strap that ends within ten pitches of it.
+# The supply pins are the M9 straps themselves and stay: moved 1.2 um, each overlapped the
+# other net's strap of the 2.0 um mesh (run top-11).
 set straps [dict create]
 foreach net {VDD VSS} {
   foreach swire [[$block findNet $net] getSWires] {
@@ -266,6 +268,7 @@ foreach net {VDD VSS} {
 }
 set pins {}
 foreach bterm [$block getBTerms] {
+  if {[[$bterm getNet] getSigType] in {POWER GROUND}} continue
   foreach bpin [$bterm getBPins] {
     foreach box [$bpin getBoxes] {
       set layer [$box getTechLayer]

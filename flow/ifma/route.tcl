@@ -60,9 +60,9 @@ report_corner_timing $build_dir/reports/global_route_timing.txt
 # Repair against the global routes
 # On the first routed top, the extracted wires over the tiles read up to 46 ps slower than
 # their global-route estimate (scan_out[18], -58 against -104 ps) and 53 pins broke the
-# 320 ps slew limit by up to 27%. Their resistance and capacitance per micron agree with
-# the estimate within 10%, so the gap comes with the detailed routes' slew on long M7 runs.
-# Repair here keeps that much in hand.
+# 320 ps slew limit by up to 27%. On the long M7 runs the extracted capacitance is 1.55
+# times the estimate (median of 186 nets), mostly coupling on the crowded layer, and the
+# resistance 1.10 times. Repair here keeps that much in hand.
 set routed_setup_margin [expr {$setup_margin + 20}]
 repair_design -slew_margin 30 -cap_margin 20
 repair_timing -setup -repair_tns 100 -setup_margin $routed_setup_margin
@@ -83,15 +83,20 @@ detailed_route -output_drc $build_dir/reports/route_drc.rpt -drc_report_iter_ste
 save_design 5_route.odb
 
 # Timing on extracted parasitics
-# The extractor drops the router's patches from the database, so it runs only after the
-# database is saved. The timer sees its result only once it is read back, at each corner.
-# Nets that the ECO changes are estimated from their placement until they are extracted.
-estimate_parasitics -placement
-extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
-write_spef $build_dir/5_route.spef
-foreach corner {slow fast} {
-  read_spef -corner $corner $build_dir/5_route.spef
+# The extractor drops the router's patches from the database in memory, and the ECO below
+# saves this session's database again, so the saved database is extracted in a session of
+# its own and only its SPEF is read here. In top-11 the extraction ran in this session, and
+# the saved layout lost its patches (15,482 minimum-area violations on M2 alone). Nets that
+# the ECO changes are estimated from their placement until they are extracted.
+proc read_extraction {name} {
+  exec env DATABASE=$::build_dir/$name.odb SPEF=$::build_dir/$name.spef \
+    openroad -exit -no_init -threads 4 scripts/extract_spef.tcl > $::build_dir/logs/${name}_spef.log 2>@1
+  foreach corner {slow fast} {
+    read_spef -corner $corner $::build_dir/$name.spef
+  }
 }
+estimate_parasitics -placement
+read_extraction 5_route
 report_corner_timing $build_dir/reports/route_timing.txt
 report_top_clock $build_dir/reports/route_clock.txt
 
