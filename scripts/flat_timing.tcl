@@ -18,7 +18,7 @@ link_design ifma
 
 # Parasitics
 # Each tile copy takes the tile's own SPEF under its instance path.
-set tiles [lsort -dictionary [lmap inst [get_cells u_lane*] {get_full_name $inst}]]
+set tiles [lsort -dictionary [lmap inst [get_cells -filter "ref_name == ifma_lane" u_lane*] {get_full_name $inst}]]
 if {[llength $tiles] != 8} {
   error "expected 8 tiles, found [llength $tiles]"
 }
