@@ -243,49 +243,34 @@ arrival at the port registers, the chip's tree must treat each clock pin as a si
 with the block's insertion delay, so that the core's registers and the block's
 port registers see an edge together.
 
-The recorded insertion figures are below, as mean register clock arrivals from
-the clock pin. They come from different builds, and the top's clock stage has
-changed since top-09 (its clock gates and port registers are now moved towards the
-mean arrival), so the release figures at both corners will come from the release
-run.
+The insertion figures below are mean register clock arrivals from the clock pin,
+as sign-off measured them in the release runs. The port budgets of the top count
+from the top's figure.
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 14 14 32
+   :widths: 40 14 14 14 18
 
    * - Figure
      - SS
+     - TT
      - FF
      - Run
-   * - ``clk``, port registers, at sign-off (the budgets' reference)
-     - 426.3 ps
+   * - ``clk``, the top's registers
+     - 450.1 ps
+     - 332.3 ps
+     - 265.7 ps
+     - top-11 (ec95fc4)
+   * - ``axi_clk``, the top's registers
+     - 462.1 ps
      - not recorded
-     - top-09 (6eed70f)
-   * - ``clk``, the top's 4,474 registers, clock-tree stage
-     - 468.9 ps
      - not recorded
-     - release build at 3914a22, finished as top-09
-   * - ``clk``, tile clock pins (early)
-     - 232.0 to 232.8 ps
-     - not recorded
-     - release build at 3914a22
-   * - ``clk``, tile pin to tile registers (tile's own insertion range)
-     - 182.4 to 249.4 ps
-     - not recorded
-     - release build at 3914a22
-   * - ``clk``, the top's registers, clock-tree stage
-     - 471.3 ps
-     - 281.1 ps
-     - top-04 (4d87091), earlier tile views
-   * - ``axi_clk``, the top's registers, clock-tree stage
-     - 471.5 ps
-     - 271.3 ps
-     - top-04 (4d87091)
-   * - Tile alone, ``clk`` pin to the mean register arrival, no driving cell on
-       the clock pin
-     - 223.4 ps (165.8 ps at TT)
-     - 133.2 ps
-     - tile views written from the lane-10 database (a248aa1)
+     - top-11
+   * - ``clk``, tile alone, from its own clock pin
+     - 244.1 ps
+     - 178.0 ps
+     - 141.4 ps
+     - lane-13 (decd76b)
 
 
 Resets and the scheduler
@@ -416,13 +401,9 @@ section IR drop split.
 Power and current
 -----------------
 
-.. note::
-
-   These figures are copied from the worst-drop table (Static IR drop and supply
-   current) generated from runs lane-11 (3914a22) and top-09 (6eed70f), and from
-   the README's Targets and results. Run top-09 was built with the earlier mesh of
-   1.6 um M8 and M9 straps every 8 um, not the mesh above. Every figure here will
-   be replaced by the release run's.
+These figures come from the release runs lane-13 (decd76b) and top-11 (ec95fc4),
+through the worst-drop table that ``make ir-maps`` writes (``runs/ir/``). The top
+of top-11 is not signed off, but its grid and power checks passed.
 
 .. list-table::
    :header-rows: 1
@@ -432,35 +413,35 @@ Power and current
      - Value
      - Run
    * - Power, power-virus window, TT, one tile
-     - 18.2 mW
-     - lane-11
+     - 18.07 mW
+     - lane-13
    * - Power, power-virus window, TT, block with eight tiles
-     - 169.5 mW
-     - top-09
+     - 169.69 mW
+     - top-11
    * - Current per rail at 0.7 V, one tile
-     - 26.01 mA
-     - lane-11
+     - 25.81 mA
+     - lane-13
    * - Current per rail at 0.7 V, block
-     - 242.17 mA
-     - top-09
-   * - Worst bump, VDD (column 4, row 2)
-     - 26.559 mA, 33.198 mA at 1.25 times
-     - top-09
-   * - Worst bump, VSS (column 4, row 1)
-     - 25.133 mA, 31.416 mA at 1.25 times
-     - top-09
+     - 242.41 mA
+     - top-11
+   * - Worst bump, VDD
+     - 25.69 mA, 32.12 mA at 1.25 times
+     - top-11
+   * - Worst bump, VSS
+     - 25.48 mA, 31.85 mA at 1.25 times
+     - top-11
    * - Drop at 1.0 times, tile, VDD and VSS
-     - 4.17 mV (0.596%) and 3.54 mV (0.506%)
-     - lane-11
+     - 3.32 mV (0.475%) and 3.51 mV (0.501%)
+     - lane-13
    * - Drop at 1.0 times, top, VDD and VSS
-     - 12.34 mV (1.763%) and 14.42 mV (2.060%)
-     - top-09
+     - 9.63 mV (1.375%) and 10.79 mV (1.541%)
+     - top-11
    * - Drop at 1.25 times, levels added, VDD and VSS
-     - 18.63 mV (2.661%) and 20.30 mV (2.899%)
-     - lane-11 and top-09
+     - 12.03 mV and 17.00 mV (2.70% of 0.63 V)
+     - lane-13 and top-11
 
-Percentages are of 0.7 V. Bumps are counted by column from the west and row from
-the south, from 0.
+Percentages are of 0.7 V unless stated. The worst clock buffer of each rail has a
+line of its own in the worst-drop table.
 
 
 Monitor keep-out
@@ -574,11 +555,8 @@ Every flop is a scan flop (SDFH), and the block has 48 chains, each with its own
      - 63
 
 The tile's four chains (744 or 745 flops) are from the scan shift simulation of
-runs lane-11 and top-09. The lengths of the top's own chains come from the scan
-shift simulation of a placed working build, not from a numbered run, and the
-release run's report will replace them. The specification sets them at under 300
-each, and the 4,474 ``clk`` flops of the release build at 3914a22 split 15 ways
-give 298 or 299. The longest chain takes 745 shift cycles, 7.45 us at 100 MHz. SDFH
+run lane-13. The top's own chains split its 4,474 ``clk`` flops 15 ways, 298 or
+299 each, and its 63 ``axi_clk`` flops into one chain. The longest chain takes 745 shift cycles, 7.45 us at 100 MHz. SDFH
 has only an inverting output, so a chain of odd length returns its input
 inverted.
 
@@ -637,17 +615,16 @@ Open items
 ==========
 
 The block is not signed off. The tile passes its sign-off (SIGNOFF PASS at run
-lane-11). At run top-09 the top failed its sign-off on the setup of the scan
-outputs in the functional mode, hold on a few scan hops, slew on pins of the wires
-over the tiles, the clock arrival of one port register and the VSS drop against
-the top's 1.8%. At the same run the project's flat timing failed on the same scan
-outputs and hops, and the combined VSS drop at 1.25 times was 20.3 mV, over the
-18.9 mV design figure. Each sign-off miss is listed in ``signoff/pending`` with its
-figure and cause, and the README's Targets and results gives the figures of the
-runs named there.
+lane-13). At run top-11, the release run, the top passes hold, slew, port skew
+and both static drops, and the combined drop at 1.25 times is 17.00 mV against
+18.9 mV. It fails on the setup of six tile scan outputs in the functional mode
+(-28.4 ps) and on routing, DRC and LVS, through two faults of its routing stage
+that are fixed in the flow but not yet built: the routed top lost the router's
+patches when it was extracted in the routing session, and the M9 supply pins
+were moved onto the other net's straps. The GDS of release 1.0 is therefore not
+clean. Each miss is listed in ``signoff/pending`` with its figure and cause.
 
-Since top-09 the top's mesh has been widened to 2.0 um straps every 6.08 um, the
-scan outputs are timed from placement on, the clock gates and port registers are
-moved towards the mean arrival, and the repair margins have changed. None of this
-has been through a numbered sign-off run yet, so every top figure in these notes
-will change with the release run.
+The tile's abstract obstructs M1 to M6 over the whole tile, so the monitor
+keep-out does not show in the abstract. A chip that places the monitor needs the
+opening added to the abstract, and tracks kept clear above it, which this
+release does not provide.

@@ -4,32 +4,32 @@ ifma,bench_ops_per_cycle,1
 ifma,bench_power_window_cycles,2000
 ifma,bench_power_window_end_ns,1724.73
 ifma,bench_power_window_start_ns,58.727
-ifma,cell_area_um2,3064.69
+ifma,cell_area_um2,2957.55
 ifma,core_area_um2,67026.5
 ifma,die_area_um2,67319.3
 ifma,excepted_endpoints,0
 ifma,exceptions,2
-ifma,hold_slack_ns,-0.015699
+ifma,hold_slack_ns,0.005807
 ifma,period_ns,0.833
-ifma,power_mw,169.52
-ifma,setup_slack_ns,-0.104135
+ifma,power_mw,169.688
+ifma,setup_slack_ns,-0.028448
 ifma,synth_cells,12076
 ifma,timed_endpoints,22286
-ifma,wire_length_um,353804
+ifma,wire_length_um,363198
 ifma_lane,bench_cycles,2247
 ifma_lane,bench_ops_per_cycle,1
 ifma_lane,bench_power_window_cycles,2000
 ifma_lane,bench_power_window_end_ns,1724.73
 ifma_lane,bench_power_window_start_ns,58.727
-ifma_lane,cell_area_um2,3278.6
+ifma_lane,cell_area_um2,3136.27
 ifma_lane,core_area_um2,5658.32
 ifma_lane,die_area_um2,5987.95
 ifma_lane,excepted_endpoints,0
 ifma_lane,exceptions,2
-ifma_lane,hold_slack_ns,0.006765
+ifma_lane,hold_slack_ns,0.00256
 ifma_lane,period_ns,0.833
-ifma_lane,power_mw,18.2043
-ifma_lane,setup_slack_ns,0.010104
+ifma_lane,power_mw,18.0676
+ifma_lane,setup_slack_ns,0.018639
 ifma_lane,synth_cells,17275
 ifma_lane,timed_endpoints,12076
-ifma_lane,wire_length_um,153281
+ifma_lane,wire_length_um,162263
