@@ -18,7 +18,7 @@ top_views_key := $(call stage_key,views,$(top_views))
 top_floorplan_key := $(call stage_key,$(top_synth_key) $(top_views_key),$(top_session) \
   flow/ifma/floorplan.tcl flow/lib/scan_swap.tcl flow/lib/power_grid.tcl)
 top_place_key := $(call stage_key,$(top_floorplan_key),$(top_session) flow/ifma/place.tcl \
-  flow/ifma/flow_constraints.tcl flow/ifma/scan_stitch.tcl)
+  flow/ifma/flow_constraints.tcl flow/lib/spares.tcl flow/ifma/spares.tcl flow/ifma/scan_stitch.tcl)
 
 top_cts_key := $(call stage_key,$(top_place_key),$(top_session) flow/ifma/cts.tcl flow/ifma/clock.tcl flow/lib/scan_order.tcl \
   flow/ifma/port_registers.tcl flow/ifma/clock_report.tcl flow/ifma/flow_constraints.tcl)

@@ -15,6 +15,9 @@ source flow/ifma/flow_constraints.tcl
 # the spine's paths are register to register within a slice.
 global_placement -routability_driven -density $place_density \
   -pad_left $cell_padding -pad_right $cell_padding
+
+# Spares are placed ahead of the chains, which take the spare flops in.
+source flow/ifma/spares.tcl
 source flow/ifma/scan_stitch.tcl
 
 # Spine fences

@@ -58,6 +58,11 @@ set cell_padding 1
 set max_fanout 24
 set setup_margin 0
 
+# Spare groups: six along each spine slice, about 15 um apart, and one every 30 um at most
+# over the west strip's registers
+set spare_spine_groups 6
+set spare_strip_pitch 30.0
+
 # Scan chains of the top's own flops: fifteen on clk and one on axi_clk
 set scan_ports {
   clk {32 33 34 35 36 37 38 39 40 41 42 43 44 45 46}

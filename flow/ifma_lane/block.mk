@@ -17,7 +17,7 @@ lane_synth_key := $(call stage_key,$(lane_synth_settings),$(lane_rtl) flow/lib/s
 lane_floorplan_key := $(call stage_key,$(lane_synth_key),$(lane_session) flow/lib/floorplan.tcl \
   flow/ifma_lane/floorplan.tcl flow/lib/tapcell.tcl flow/lib/scan_swap.tcl flow/lib/power_grid.tcl)
 lane_global_place_key := $(call stage_key,$(lane_floorplan_key),$(lane_session) \
-  flow/lib/global_place.tcl flow/lib/scan_stitch.tcl)
+  flow/lib/global_place.tcl flow/lib/spares.tcl flow/ifma_lane/spares.tcl flow/lib/scan_stitch.tcl)
 lane_repair_key := $(call stage_key,$(lane_global_place_key),$(lane_session) flow/lib/repair.tcl)
 lane_place_key := $(call stage_key,$(lane_repair_key),$(lane_session) flow/lib/detail_place.tcl)
 lane_cts_key := $(call stage_key,$(lane_place_key),$(lane_session) flow/lib/cts.tcl flow/ifma_lane/clock.tcl \

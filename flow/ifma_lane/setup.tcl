@@ -57,6 +57,14 @@ set setup_margin 0
 # Register groups highlighted in the placement picture, from the pin edge inwards
 set picture_groups {input_* array_* tree_* half_* u_forward_buffer.* merge_* result_*}
 
+# Spare groups, four rows of four
+# The pin-edge band holds the port registers, the merge and the forwarding loop's selects:
+# nine tenths of the merge's propagate registers and of the write selects lie within 18.5 um
+# of the pin edge at global placement (lane-13).
+set spare_rows 4
+set spare_columns 4
+set spare_band_depth 20.0
+
 # Scan
 set scan_enable scan_en
 set scan_in_port scan_in

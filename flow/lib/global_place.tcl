@@ -13,6 +13,8 @@ global_placement -timing_driven -keep_resize_below_overflow 0 -routability_drive
   -density $place_density -pad_left $cell_padding -pad_right $cell_padding
 estimate_parasitics -placement
 
+# Spares are placed ahead of the chains, which take the spare flops in.
+source flow/$block/spares.tcl
 source flow/lib/scan_stitch.tcl
 
 report_utilization $build_dir/reports/global_place_utilization.txt
