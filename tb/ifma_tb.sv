@@ -1155,6 +1155,29 @@ module ifma_tb;
                    axi_rvalid && !axi_rready |=> axi_rvalid && $stable(axi_rdata) && $stable(axi_rresp))
     else fail("assertion: R channel changed before its handshake");
 
+  // Gated multiplier registers
+  // A lane's multiplier register must hold unless its element is issued and unmasked. The merge
+  // clears a masked product, so no port shows an extra load and the register is read directly.
+  // Only the make target test-multiplier-hold defines IFMA_LANE_PROBES. Netlists and flattened
+  // copies of the lane rename the register, and the sign-off bench must not reach inside dut.
+`ifdef IFMA_LANE_PROBES
+`define MULTIPLIER_HOLDS(LANE) \
+  assert property (@(posedge clk) disable iff (!core_armed || scan_en) \
+                   !(dut.u_lane``LANE.issue_valid && dut.u_lane``LANE.issue_enable && dut.u_lane``LANE.issue_mask) \
+                   |=> $stable(dut.u_lane``LANE.input_multiplier)) \
+    else fail($sformatf("assertion: lane %0d loaded its multiplier for a masked or idle element", LANE));
+
+  `MULTIPLIER_HOLDS(0)
+  `MULTIPLIER_HOLDS(1)
+  `MULTIPLIER_HOLDS(2)
+  `MULTIPLIER_HOLDS(3)
+  `MULTIPLIER_HOLDS(4)
+  `MULTIPLIER_HOLDS(5)
+  `MULTIPLIER_HOLDS(6)
+  `MULTIPLIER_HOLDS(7)
+`undef MULTIPLIER_HOLDS
+`endif
+
   // Checks at the end of a run
   task automatic check_register(logic [7:0] tag, logic [511:0] expected, string name);
     if (registers[tag] !== expected)

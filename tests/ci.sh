@@ -40,6 +40,8 @@ function_group() {
   step sim_reset make sim-reset
   step op_count make test-op-count
   step op_count_selftest make test-op-count-selftest
+  step multiplier_hold make test-multiplier-hold
+  step multiplier_hold_selftest make test-multiplier-hold-selftest
   signoff_step signoff_ifma_function signoff/ifma.toml --only lock,design,bench,coverage,mutants --out build/ci/signoff_ifma
   signoff_step signoff_ifma_lane_function signoff/ifma_lane.toml --only lock,design,bench --out build/ci/signoff_ifma_lane
 }
@@ -61,4 +63,4 @@ cat "$logs/function_group.out" "$logs/flow_group.out"
 passed=$(grep -c '^pass ' "$logs/verdicts")
 failed=$(grep -c '^FAIL ' "$logs/verdicts")
 echo "$passed passed, $failed failed"
-[ "$failed" -eq 0 ] && [ "$passed" -eq 10 ]
+[ "$failed" -eq 0 ] && [ "$passed" -eq 12 ]
