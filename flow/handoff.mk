@@ -56,18 +56,25 @@ handoff: handoff-ifma_lane handoff-ifma
 check-handoff:
 	$(PYTHON_EXE) scripts/handoff_check.py
 
-# The check fed the tile's views with a truncated LEF must fail, and say so on its last line.
+# The check fed the tile's views with a truncated LEF, and fed them with the last spare left out
+# of the spare list, must fail and say so on its last line.
 handoff_selftest := $(handoff_build)/selftest
+handoff_expect_fail = $(PYTHON_EXE) scripts/handoff_check.py --root $(handoff_selftest)/$(1) --levels ifma_lane \
+  --only $(2) > $(handoff_selftest)/$(1).log 2>&1 && status=0 || status=$$?; \
+  if [ $$status -ne 0 ] && tail -1 $(handoff_selftest)/$(1).log | grep -q '^FAIL'; then \
+    echo "selftest handoff $(1): failed as it should"; \
+  else echo "selftest handoff $(1): WRONG, see $(handoff_selftest)/$(1).log"; false; fi
+
 selftest-handoff:
 	rm -rf $(handoff_selftest)
-	mkdir -p $(handoff_selftest)/ifma_lane
-	for file in $(handoff_build)/ifma_lane/*; do ln -s "$$(realpath $$file)" $(handoff_selftest)/ifma_lane/; done
-	rm $(handoff_selftest)/ifma_lane/ifma_lane.lef
-	head -c 20000 $(handoff_build)/ifma_lane/ifma_lane.lef > $(handoff_selftest)/ifma_lane/ifma_lane.lef
-	@$(PYTHON_EXE) scripts/handoff_check.py --root $(handoff_selftest) --levels ifma_lane --only lef+liberty \
-	  > $(handoff_selftest)/check.log 2>&1 && status=0 || status=$$?; \
-	if [ $$status -ne 0 ] && tail -1 $(handoff_selftest)/check.log | grep -q '^FAIL'; then \
-	  echo "selftest handoff: failed as it should"; \
-	else echo "selftest handoff: WRONG, see $(handoff_selftest)/check.log"; false; fi
+	for case in lef spares; do \
+	  mkdir -p $(handoff_selftest)/$$case/ifma_lane; \
+	  for file in $(handoff_build)/ifma_lane/*; do ln -s "$$(realpath $$file)" $(handoff_selftest)/$$case/ifma_lane/; done; \
+	done
+	rm $(handoff_selftest)/lef/ifma_lane/ifma_lane.lef $(handoff_selftest)/spares/ifma_lane/ifma_lane_spares.csv
+	head -c 20000 $(handoff_build)/ifma_lane/ifma_lane.lef > $(handoff_selftest)/lef/ifma_lane/ifma_lane.lef
+	head -n -1 $(handoff_build)/ifma_lane/ifma_lane_spares.csv > $(handoff_selftest)/spares/ifma_lane/ifma_lane_spares.csv
+	@$(call handoff_expect_fail,lef,lef+liberty)
+	@$(call handoff_expect_fail,spares,spares)
 
 .PHONY: handoff handoff-ifma_lane handoff-ifma handoff-ir check-handoff selftest-handoff

@@ -25,10 +25,16 @@ check-flat-timing-placed check-flat-skew-placed: check-flat-%-placed:
 check-ir:
 	$(checks_python) scripts/ir_drop.py
 
-checks: check-slvt sim-reset sim-scan-ifma_lane sim-scan-ifma check-flat-timing check-flat-skew check-ir
+# The top's database holds the tile's abstract, so no LEF is read beside it.
+check-spares:
+	mkdir -p $(checks_build)
+	INPUTS="ifma_lane cells build/ifma_lane/6_final.odb ifma registers build/ifma/6_final.odb" \
+	  REPORT=$(checks_build)/spares.txt $(checks_openroad) scripts/spare_distance.tcl
+
+checks: check-slvt sim-reset sim-scan-ifma_lane sim-scan-ifma check-flat-timing check-flat-skew check-ir check-spares
 
 # Each check fed a bad input must fail, and say so on its last line.
-# The IR check is also fed a good input, which must pass.
+# The IR and spare checks are also fed a good input, which must pass.
 selftest_build := $(checks_build)/selftest
 expect = { "$$@" > $(selftest_build)/$(1).log 2>&1 && status=0 || status=$$?; \
   if [ "$(2)" = fail ] && [ $$status -ne 0 ] && tail -1 $(selftest_build)/$(1).log | grep -q '^FAIL'; then \
@@ -36,6 +42,15 @@ expect = { "$$@" > $(selftest_build)/$(1).log 2>&1 && status=0 || status=$$?; \
   elif [ "$(2)" = pass ] && [ $$status -eq 0 ] && tail -1 $(selftest_build)/$(1).log | grep -q '^PASS'; then \
     echo "selftest $(1): passed as it should"; \
   else echo "selftest $(1): WRONG, see $(selftest_build)/$(1).log"; false; fi; }
+
+# Spare groups on a copy of the tile's placed database
+# Three sit in the south-west corner, far from most cells, and 25 sit five by five across the
+# core. The floorplan is the input without groups, because spares arrive at global placement.
+spare_corners_far := 2 2 2 3 8 2
+spare_corners_grid := $(foreach y,8.37 23.49 38.61 53.46 68.58,$(foreach x,6.264 21.384 36.504 51.57 66.636,$(x) $(y)))
+spare_groups = INPUT=build/ifma_lane/3_1_global_place.odb OUTPUT=$(selftest_build)/spares_$(1).odb \
+  CORNERS="$(spare_corners_$(1))" $(checks_openroad) tests/cases/spare_groups.tcl > $(selftest_build)/spares_$(1)_odb.log \
+  || { echo "selftest spares_$(1): no database, see $(selftest_build)/spares_$(1)_odb.log"; false; }
 
 selftest-checks:
 	rm -rf $(selftest_build)
@@ -56,8 +71,16 @@ selftest-checks:
 	  --report $(selftest_build)/ir_over.txt; $(call expect,ir_over,fail)
 	@set -- env $(checks_python) scripts/ir_drop.py --root tests/cases/ir_within \
 	  --report $(selftest_build)/ir_within.txt; $(call expect,ir_within,pass)
+	@$(call spare_groups,far)
+	@$(call spare_groups,grid)
+	@set -- env INPUTS="ifma_lane cells build/ifma_lane/2_floorplan.odb" REPORT=$(selftest_build)/spares_none.txt \
+	  $(checks_openroad) scripts/spare_distance.tcl; $(call expect,spares_none,fail)
+	@set -- env INPUTS="ifma_lane cells $(selftest_build)/spares_far.odb" REPORT=$(selftest_build)/spares_far.txt \
+	  $(checks_openroad) scripts/spare_distance.tcl; $(call expect,spares_far,fail)
+	@set -- env INPUTS="ifma_lane cells $(selftest_build)/spares_grid.odb" REPORT=$(selftest_build)/spares_grid.txt \
+	  $(checks_openroad) scripts/spare_distance.tcl; $(call expect,spares_grid,pass)
 
 -include scripts/ir_maps.mk
 
 .PHONY: check-slvt sim-reset sim-scan-ifma_lane sim-scan-ifma check-flat-timing check-flat-skew
-.PHONY: check-flat-timing-placed check-flat-skew-placed check-ir checks selftest-checks
+.PHONY: check-flat-timing-placed check-flat-skew-placed check-ir check-spares checks selftest-checks

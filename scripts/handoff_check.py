@@ -2,6 +2,7 @@
 """Read each level's hand-off views back with the tool that consumes them."""
 
 import argparse
+import csv
 import re
 import subprocess
 import sys
@@ -13,6 +14,9 @@ TILE = "ifma_lane"
 CORNERS = ("slow", "typical", "fast")
 PROCESSES = {"slow": "SS", "typical": "TT", "fast": "FF"}
 MODES = ("func", "shift")
+SPARE_ROLES = ("nand2", "nor2", "inv0", "inv1", "buf", "aoi22", "oai22", "xor2", "flop", "tiehi", "tielo")
+SPARE_HEADER = ["instance", "cell", "group", "x_um", "y_um", "orientation"]
+ORIENTATIONS = ("R0", "R90", "R180", "R270", "MX", "MY", "MXR90", "MYR90")
 TIMEOUT = 1800
 THREADS = 4
 
@@ -29,6 +33,7 @@ def view_files(level):
         files[f"spef_{corner}"] = f"{level}_{corner}.spef"
     for mode in MODES:
         files[f"sdc_{mode}"] = f"{level}_{mode}.sdc"
+    files["spares"] = f"{level}_spares.csv"
     return files
 
 
@@ -71,10 +76,16 @@ def lef_macros(path):
         if macro is None:
             if words[0] == "MACRO" and len(words) > 1:
                 macro = words[1]
-                macros[macro] = {"pins": [], "complete": False}
+                macros[macro] = {"pins": [], "complete": False, "size": None, "origin": (0.0, 0.0)}
             continue
         if pin is None:
-            if words[0] == "PIN" and len(words) > 1:
+            if words[0] in ("SIZE", "ORIGIN") and len(words) > 2:
+                try:
+                    numbers = (float(words[1]), float(words[3 if words[0] == "SIZE" else 2]))
+                except (ValueError, IndexError):
+                    continue
+                macros[macro][words[0].lower()] = numbers
+            elif words[0] == "PIN" and len(words) > 1:
                 pin = {"name": words[1], "direction": "INOUT", "use": "SIGNAL"}
             elif words[0] == "END" and len(words) > 1 and words[1] == macro:
                 macros[macro]["complete"] = True
@@ -452,6 +463,47 @@ if {{[llength $clocks] == 0}} {{ fault "{sdc.name} defines no clock" }}
                  f"{level}_sdc_{mode}.tcl", script)
 
 
+# Spare list against the die of the level's own abstract
+def check_spares(part, files, level):
+    macro = lef_macros(files["lef"]).get(level)
+    if not macro or not macro["size"]:
+        part.fault(f"{files['lef'].name} gives no SIZE for {level}, so the die is unknown")
+        return
+    width, height = macro["size"]
+    left, bottom = -macro["origin"][0], -macro["origin"][1]
+    groups = {}
+    with open(files["spares"], newline="") as stream:
+        reader = csv.reader(stream)
+        header = next(reader, None)
+        if header != SPARE_HEADER:
+            part.fault(f"{files['spares'].name} starts with {header}, not {','.join(SPARE_HEADER)}")
+            return
+        for number, row in enumerate(reader, start=2):
+            where = f"{files['spares'].name} line {number}"
+            match = re.fullmatch(r"(spare\d\d)_(\w+)", row[0]) if len(row) == len(SPARE_HEADER) else None
+            try:
+                x, y = float(row[3]), float(row[4])
+            except (ValueError, IndexError):
+                match = None
+            if not match or match.group(2) not in SPARE_ROLES or row[2] != match.group(1) or row[5] not in ORIENTATIONS:
+                part.fault(f"{where} is not a spare: {','.join(row)}")
+                continue
+            roles = groups.setdefault(row[2], [])
+            if match.group(2) in roles:
+                part.fault(f"{where} repeats {row[0]}")
+            roles.append(match.group(2))
+            if not (left <= x <= left + width and bottom <= y <= bottom + height):
+                part.fault(f"{where} places {row[0]} at ({x:g}, {y:g}), outside the die")
+    if not groups:
+        part.fault(f"{files['spares'].name} lists no spare group")
+    for group, roles in sorted(groups.items()):
+        missing = [role for role in SPARE_ROLES if role not in roles]
+        if missing:
+            part.fault(f"{group} has no {', '.join(missing)}")
+    spares = sum(len(roles) for roles in groups.values())
+    part.facts.append(f"{len(groups)} spare groups, {spares} spares, checked against the die {width:g} x {height:g} um")
+
+
 # IR maps and worst-drop table, as make ir-maps writes them
 def check_ir(part, folder):
     if not folder.is_dir():
@@ -507,6 +559,7 @@ def check_level(level, root, work, only):
         ("sdc", ["netlist"] + [f"sdc_{mode}" for mode in MODES],
          lambda part: check_constraints(part, work, files, level, libs, root)),
         ("ir", [], lambda part: check_ir(part, folder / "ir")),
+        ("spares", ["lef", "spares"], lambda part: check_spares(part, files, level)),
     ]
     for name, needs, check in plan:
         if only and name not in only:
@@ -529,7 +582,7 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--root", type=Path, default=Path("build/handoff"))
     parser.add_argument("--levels", nargs="+", default=list(LEVELS), choices=LEVELS)
-    parser.add_argument("--only", nargs="+", choices=["gds", "lef+liberty", "netlists", "spef", "sdc", "ir"])
+    parser.add_argument("--only", nargs="+", choices=["gds", "lef+liberty", "netlists", "spef", "sdc", "ir", "spares"])
     parser.add_argument("--report", type=Path)
     args = parser.parse_args()
     report_path = args.report or args.root / "check.txt"

@@ -1,5 +1,5 @@
 # Hand-off views of one level from its final database, one part a session
-# HANDOFF_STEP is layout (abstract, netlists, parasitics), liberty (HANDOFF_CORNER) or
+# HANDOFF_STEP is layout (abstract, netlists, spare list, parasitics), liberty (HANDOFF_CORNER) or
 # sdc (HANDOFF_MODE). The layout step comes first, because the others read its SPEF.
 
 set block $::env(BLOCK)
@@ -89,6 +89,21 @@ switch $step {
     }
     write_verilog -remove_cells $physical $handoff_dir/$block.v
     write_verilog -include_pwr_gnd $handoff_dir/${block}_pg.v
+
+    # Spare list, lower-left corners in um
+    set rows {}
+    foreach inst [$db_block getInsts] {
+      if {![regexp {^(spare\d\d)_} [$inst getName] -> group]} continue
+      set box [$inst getBBox]
+      lappend rows [format "%s,%s,%s,%.3f,%.3f,%s" [$inst getName] [[$inst getMaster] getName] $group \
+        [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]] [$inst getOrient]]
+    }
+    set spares [open $handoff_dir/${block}_spares.csv w]
+    puts $spares "instance,cell,group,x_um,y_um,orientation"
+    foreach row [lsort $rows] {
+      puts $spares $row
+    }
+    close $spares
 
     # Parasitics
     # The kit has one set of extraction rules, so the three corners' files hold the same RC.
