@@ -102,7 +102,7 @@ proc align_registers {clock limit reach scope} {
     set best_offset [expr {abs($time - $mean)}]
     dict for {name times} $leaves {
       set candidate [$block findNet $name]
-      if {$candidate eq $net || [llength $times] >= 24} continue
+      if {$candidate eq $net || [llength $times] >= 24 || [string match clk_spare* $name]} continue
       set driver [$candidate getFirstOutput]
       if {$driver eq "NULL"} continue
       lassign [[$driver getInst] getLocation] driver_x driver_y

@@ -13,10 +13,14 @@ if {![info exists scan_in_port]} {
 }
 
 # {domain group} of a register: the clock port behind it, and the first clock gate on the way
+# The spare flops behind one clock tap of the top form a group of their own.
 proc scan_clock_group {inst} {
   set net [[$inst findITerm CLK] getNet]
   set group free
   for {set depth 0} {$depth < 32 && $net ne "NULL"} {incr depth} {
+    if {$group eq "free" && [string match clk_spare_tap* [$net getName]]} {
+      set group [$net getName]
+    }
     set ports [$net getBTerms]
     if {[llength $ports]} {
       return [list [[lindex $ports 0] getName] $group]
@@ -177,11 +181,12 @@ close $report
 # Buffers left driving nothing
 # They go through the resizer, which keeps a hierarchical netlist consistent: destroying
 # them in the database left the top's module ports dangling and crashed repair_design.
+# The spare buffers drive nothing too, and remove_buffers ignores their dont_touch.
 set removed 0
 for {set pass 0} {$pass < 10} {incr pass} {
   set names {}
   foreach inst [$block getInsts] {
-    if {![scan_is_buffer $inst]} continue
+    if {![scan_is_buffer $inst] || [$inst isDoNotTouch]} continue
     set output [[$inst findITerm Y] getNet]
     if {$output ne "NULL" && ([llength [$output getITerms]] > 1 || [llength [$output getBTerms]])} continue
     lappend names [$inst getName]
