@@ -156,6 +156,56 @@ project's own.
      - ``+test=external_writes``, in which other instructions also write the
        bench's register file and the bench sets ``op_forward`` from its own
        record of ops in flight
+   * - R14
+     - Spare flops that were fixed and dont_touch stopped clock tree synthesis
+       (ODB-0370). A spare flop with its clock pin tied low is an unclocked
+       register pin in the clock check, and a flop left tied off would need a
+       new sink on a finished tree at the first metal fix, where the tile has
+       only 2.6 ps of hold at FF.
+     - Serious
+     - Spare flops are fixed but not dont_touch. Their clock pins are on the
+       ungated clock before the tree is built, their data is tied low, and they
+       are stitched evenly into the chains with their scan pins on the chain.
+     - The clock tree stage and sign-off's clocks check at both levels, and the
+       scan shift simulation with the spare flops on the chains
+   * - R15
+     - The tile's pin-edge band had no spare group within 20 um. On a plain
+       4 x 4 grid the first row would sit 9.4 um from the pin-edge side, inside a
+       band about 20 um deep that holds the forwarding buffer (1,536 flops at
+       depth 12), the merge and the adder, and it would be pushed out behind the
+       band. A register there halfway between two columns would then be 24 to
+       29 um from a group, in the one-cycle forwarding loop.
+     - Serious
+     - The first row stands inside the band at half its depth, and only about
+       2 um behind the pins is kept free.
+     - The spare-distance check (``make check-spares``) on the placed and routed
+       tile
+   * - R16
+     - With two groups in each spine slice, which is about 87 um long and 25 um
+       deep, port registers were left 34 um from a group.
+     - Minor
+     - Groups run along the spine's centre line about 15 um apart, six in each
+       slice.
+     - The spare-distance check on the top
+   * - R17
+     - An opening of the monitor keep-out in the abstracts gave the chip nothing
+       usable, since the block's footprint is its whole outline and no supply
+       reaches the box.
+     - Minor
+     - The abstracts stay whole. The monitor is placed inside the block by a
+       later change of the block, and the integration notes give each box and
+       what lies over it.
+     - Mullingar-IFMA integration notes, section Monitor keep-out, and the
+       hand-off read-back check (``make check-handoff``), which reads the
+       abstracts
+   * - R18
+     - Utilization with the spares could not be measured, because spares created
+       after global placement were absent from the database that the
+       utilization check reads.
+     - Minor
+     - Spares are created and placed at the end of the global placement stage,
+       ahead of the chain stitching.
+     - Floorplan check in CI, which fails outside 52% plus or minus one point
 
 Changes from the runs
 =====================

@@ -450,13 +450,29 @@ Monitor keep-out
 Each tile carries a 10 x 10 um keep-out for the chip's voltage-droop and thermal
 monitor. In the tile's own frame, with the pin edge to the north, its centre lies
 at 0.30 of the tile width from the west side and 0.65 of the depth from the pin
-edge, at (23.263, 27.027) um. The box spans x from 18.263 to 28.263 um and y from
-22.027 to 32.027 um. In a mirrored (MX) tile it lies at the same distance from the
-pin edge, which now faces south, so measured from the lower edge of the placed
-tile it spans y from 45.193 to 55.193 um, with x unchanged.
+edge, at (23.263, 27.027) um, so the box spans x from 18.263 to 28.263 um and y
+from 22.027 to 32.027 um. The box is a hard placement blockage, the tile's rows
+stop at its edges, and M1 to M4 are obstructed over it, so it holds no cell, tap,
+rail or wire below M5.
 
-Its place in the block follows from the tile origins of the floorplan (the lower
-left corner of each placed tile):
+The abstracts stay obstructed over each whole tile. The tile's abstract obstructs
+M1 to M6 over the tile (x from 0.493 to 76.464 um, y from 1.057 um to the pin
+edge), and the block's abstract obstructs M1 to M9 over its whole outline. An
+opening on M1 to M4 would give the chip nothing usable. The block's footprint is
+its whole outline, so the chip can place nothing in the box, and no supply
+reaches the box, because the rails stop at its edges and M5 to M9 above it
+belong to the block. The monitor is therefore placed and connected inside the
+block, by a change of the block once the monitor's views and pin list are
+delivered. The boxes and what lies over them are given here for that change.
+
+Boxes in the block
+------------------
+
+In the north row the tile is mirrored (MX), so the box keeps its distance from
+the pin edge, which faces south there, and only its y changes. A point (x, y) of
+the tile's frame lies at (X + x, Y + y) in the block when the tile's lower-left
+corner is at (X, Y) and it is placed R0, and at (X + x, Y + 77.220 - y) when it is
+placed MX. The table gives the corners and the boxes in the block's frame, in um.
 
 .. list-table::
    :header-rows: 1
@@ -464,67 +480,166 @@ left corner of each placed tile):
    * - Tile
      - Row
      - Orientation
-     - Origin (um)
-     - Keep-out x (um)
-     - Keep-out y (um)
+     - Lower-left corner
+     - x1
+     - y1
+     - x2
+     - y2
    * - ``u_lane0``
      - south
      - R0
      - 6.480, 6.210
-     - 24.743 to 34.743
-     - 28.237 to 38.237
+     - 24.743
+     - 28.237
+     - 34.743
+     - 38.237
    * - ``u_lane1``
      - north
      - MX
      - 6.480, 108.540
-     - 24.743 to 34.743
-     - 153.733 to 163.733
+     - 24.743
+     - 153.733
+     - 34.743
+     - 163.733
    * - ``u_lane2``
      - south
      - R0
      - 93.744, 6.210
-     - 112.007 to 122.007
-     - 28.237 to 38.237
+     - 112.007
+     - 28.237
+     - 122.007
+     - 38.237
    * - ``u_lane3``
      - north
      - MX
      - 93.744, 108.540
-     - 112.007 to 122.007
-     - 153.733 to 163.733
+     - 112.007
+     - 153.733
+     - 122.007
+     - 163.733
    * - ``u_lane4``
      - south
      - R0
      - 181.008, 6.210
-     - 199.271 to 209.271
-     - 28.237 to 38.237
+     - 199.271
+     - 28.237
+     - 209.271
+     - 38.237
    * - ``u_lane5``
      - north
      - MX
      - 181.008, 108.540
-     - 199.271 to 209.271
-     - 153.733 to 163.733
+     - 199.271
+     - 153.733
+     - 209.271
+     - 163.733
    * - ``u_lane6``
      - south
      - R0
      - 268.272, 6.210
-     - 286.535 to 296.535
-     - 28.237 to 38.237
+     - 286.535
+     - 28.237
+     - 296.535
+     - 38.237
    * - ``u_lane7``
      - north
      - MX
      - 268.272, 108.540
-     - 286.535 to 296.535
-     - 153.733 to 163.733
+     - 286.535
+     - 153.733
+     - 296.535
+     - 163.733
 
-The box is a hard placement blockage, and the tile's rows stop at it, so it holds
-no cell, tap or rail. It is a routing blockage on M1 to M4 (``keep_out_layers``).
-Nothing in the specification or the floorplan connects the monitor, so the block
-leaves routing to it to the chip, and no layer over the box is kept free. M5 and M6
-carry the tile's straps and its signal routing over it, M7 carries the top's
-straps and signal wires, and M8 and M9 the mesh. Note that the tile's abstract, as
-the top reads it, obstructs M1 to M6 over the whole tile, so the opening on M1 to
-M4 shows only in the layout. A connection from above would need tracks and vias
-kept clear through M5 to M9 in both the tile and the top.
+The table and the contents below were made by ``scripts/keep_out_table.tcl`` from
+the databases of run top-13 (commit 284d8a5) and lane-13. The script takes the
+hard blockage from the tile's database, moves it by the origin and orientation of
+each tile instance in the top's database, and lists every shape of either
+database that overlaps a box. It also checks that the box in the tile holds no
+cell and no shape on M1 to M4, and its report ends with ``FAIL`` if it does. It
+reads the final databases under ``build/`` unless ``TILE`` and ``TOP`` name
+others, and takes about a minute::
+
+    REPORT=build/checks/keep_out.txt openroad -exit -no_init -threads 2 scripts/keep_out_table.tcl
+
+What lies over a box
+--------------------
+
+The tile's layers are the same over every box, and their positions are given in
+the tile's own frame. The top's M7 straps land at the same place in every tile,
+since twelve M7 pitches make one column pitch, so they are given in the tile's
+frame too. The M8 and M9 mesh does not repeat with the columns, and its straps
+are given in the block's frame. A strap counts when any part of it lies over the
+box.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 8 62 18
+
+   * - Layer
+     - Level
+     - Over each box
+     - Follows signal routing
+   * - M1 to M4, V0 to V4
+     - tile
+     - Nothing. The box holds no cell, rail, wire or via, and no via reaches down
+       from M5.
+     - No
+   * - M5
+     - tile
+     - VDD straps at x = 22.572 and 27.972 um and VSS straps at x = 19.872 and
+       25.272 um, 0.12 um wide, every 5.4 um on each net, along the whole depth
+       of the tile. Signal wires of 135 nets, 82 of them straight across.
+     - The signal wires
+   * - M6
+     - tile
+     - VDD straps at y = 22.410 and 27.810 um and VSS straps at y = 25.110 and
+       30.510 um, 0.288 um wide, every 5.4 um on each net, across the whole
+       width of the tile. These are the tile's supply pins, joined to the M5
+       straps by four via arrays on each net inside the box. Signal wires of 94
+       nets, 39 of them straight across, and 85 signal vias to M5.
+     - The signal wires
+   * - M7
+     - top
+     - A VDD strap at x = 23.634 um and VSS straps at x = 19.998 and 27.270 um,
+       0.544 um wide, every 7.272 um on each net. They land on the tile's M6
+       pins inside the box through two via arrays on VDD and four on VSS. No
+       signal wire of the top crosses any box.
+     - The signal wires
+   * - M8
+     - top
+     - Horizontal mesh, 2.0 um wide, every 6.08 um on each net, two straps of
+       each net over every box. Over the south row VDD lies at y = 32.19 and
+       38.27 um and VSS at 29.15 and 35.23 um. Over the north row VDD lies at
+       y = 153.79 and 159.87 um and VSS at 156.83 and 162.91 um.
+     - No
+   * - M9
+     - top
+     - Vertical mesh and the block's supply pins, 2.0 um wide, every 6.08 um on
+       each net, two straps of each net over every box. VDD lies at x = 26.11
+       and 32.19 um over ``u_lane0`` and ``u_lane1``, 111.23 and 117.31 um over
+       ``u_lane2`` and ``u_lane3``, 202.43 and 208.51 um over ``u_lane4`` and
+       ``u_lane5``, and 287.55 and 293.63 um over ``u_lane6`` and ``u_lane7``.
+       VSS lies at x = 29.15 and 35.23, 114.27 and 120.35, 199.39 and 205.47,
+       and 290.59 and 296.67 um over the same pairs.
+     - No
+
+In all, 172 signal nets of the tile pass over the box on M5 or M6, and none of
+them is a clock net.
+
+A monitor in the box can take VDD from the tile's M5 straps at x = 22.572 and
+27.972 um or its M6 straps at y = 22.410 and 27.810 um, and VSS from the M5 straps
+at x = 19.872 and 25.272 um or the M6 straps at y = 25.110 and 30.510 um, all in
+the tile's frame. The top's M7 lands on those M6 straps inside the box, so each
+net is fed right beside the monitor. The change of the block places the monitor
+in the box, joins its supply pins to these straps and routes its signal pins as
+its pin list requires.
+
+The spare cells (see Spare cells and metal-only fixes) change only cell placement
+and signal routing, never the straps, and no spare can stand in the box, because
+the blockage keeps it out. A build with spares therefore leaves the boxes, the
+empty M1 to M4 and every strap above as they are here. The signal wires on M5
+and M6 in the tile and on M7 at the top follow the routing, and their counts must
+be taken again from the new databases with the script.
 
 
 Scan
@@ -616,6 +731,82 @@ the LEF abstract for the floorplan, and the IR maps with the worst-drop table fo
 the supply.
 
 
+Spare cells and metal-only fixes
+================================
+
+Both levels carry groups of spare cells, so that a logic fix found late can be
+made in the metal and via layers alone. A group is one run of cells side by side
+in one row, about 4.6 um long. The tile holds 16 groups in four rows of four
+across the core. Its first row stands inside the pin-edge band at half the band's
+depth, beside the port registers, the merge and the forwarding loop's selects,
+and the other three rows share the depth below. The top holds 38 groups: six
+along the centre line of each column's spine slice (about 15 um apart), two at the
+spine's west end, one in the south and one in the north strip beside each column,
+and four in the west strip, where the handshake and AXI registers sit by their
+pins (one group for every 30 um or part of it that those registers span). The
+kit's xp cells are left out, as everywhere in the design, so a group is 4.6 um
+long rather than the 3.8 um that the smallest cells would give.
+
+Every group holds the same cells, all RVT. Each is named ``spare<GG>_<role>``, GG
+being the group's two-digit number from 00, and at the top a tile's spares read
+``u_lane3/spare07_aoi22``. Other cells may use the same masters, so spares are
+found by name.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 52
+
+   * - Role
+     - Cell
+     - Connections
+   * - ``nand2``, ``nor2``, ``inv0``, ``inv1``, ``buf``, ``aoi22``, ``oai22``,
+       ``xor2``
+     - NAND2x1, NOR2x1, INVx1 (two), BUFx2, AOI22x1, OAI22x1, XOR2x1
+     - Inputs held by the group's ties, output open. Fixed and dont_touch.
+   * - ``flop``
+     - SDFHx1
+     - Clock pin on the ungated clock of the nearest register (``clk``, or
+       ``axi_clk`` beside the AXI registers), D tied low, SI and SE on a scan
+       chain, QN driving the next SI. Fixed, but not dont_touch, so the tree
+       builder can take it as a sink.
+   * - ``tiehi``, ``tielo``
+     - TIEHIx1, TIELOx1
+     - Hold the group's spare inputs. Fixed and dont_touch.
+
+The spare flops are stitched into the chains like any other flop, so they appear
+in the chain lists of the netlist and count in the chain lengths. In the tile they
+are on the clock when the tree is built, and the builder balances them with every
+other sink. At the top every spine register sits behind a column clock gate, and
+spare flops in the spine and the strips pulled the builder's tree of the
+free-running registers across the die (skew at the slow corner from 33 to 182 ps).
+The top's spare flops are therefore hung on the finished tree in its clock stage:
+the flops within 30 um of each other share a buffer beside the nearest ungated
+clock net that arrives at least 20 ps before the mean, and delay buffers behind it
+bring them to within about 15 ps of the mean arrival. The clock stage's log lists
+each tap with its flops and their arrivals.
+
+A fix takes the spares nearest to the logic it changes. The chosen inputs are
+disconnected from their tie, and they and the spare's output are connected to the
+logic by new wires. A spare flop is used the same way, with its D taken from the
+tie and its QN wired to the logic. It already hangs on the finished clock tree,
+so the fix adds no sink there, and its chain stays as it is unless the fix needs
+the flop's scan path. Note that a fix inside a tile changes the one tile layout,
+and so all eight tiles.
+
+Such a fix changes only the metal and via layers from V0 and M1 upward. The base
+layers (wells, diffusion, gate and the cells' own layers) stay as released, and
+every cell keeps its place. Sign-off judges the fix with its ``frozen`` check,
+set up with the level's released final database as the start and told to keep
+the base layers.
+
+The hand-off lists each level's spares in ``build/handoff/LEVEL/LEVEL_spares.csv``
+(``ifma_lane_spares.csv`` and ``ifma_spares.csv``), one line a cell with its
+instance, cell, group, lower-left corner in the level's own frame (``x_um``,
+``y_um``) and orientation. A tile's list is in the tile's frame, and its place in
+the block follows from the tile's origin and orientation, as for the keep-out.
+This release makes no fix, so every spare stands as the flow placed it.
+
+
 Open items
 ==========
 
@@ -625,7 +816,6 @@ project's own checks pass on the same build, flat timing and flat skew
 included. The hand-off views were built from those databases and read back by
 ``make check-handoff``. ``signoff/pending`` is empty.
 
-The tile's abstract obstructs M1 to M6 over the whole tile, so the monitor
-keep-out does not show in the abstract. A chip that places the monitor needs the
-opening added to the abstract, and tracks kept clear above it, which this
-release does not provide.
+The monitor is not placed in this release. It goes into the boxes given under
+Monitor keep-out by a change of the block, once its views and pin list are
+delivered.

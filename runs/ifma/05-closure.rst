@@ -4,7 +4,7 @@ Top closure: mesh, scan and result outputs, hold volume and the in-session ECO
 Run top-09 failed on the scan outputs' setup, hold on scan hops, slew on the
 wires over the tiles, the arrival of one port register and the VSS drop. This
 record follows the fixes into the next two builds: top-10, routed on the tile
-of lane-12 and stopped during its ECO, and top-11, the release build on lane-13.
+of lane-12 and stopped during its ECO, and top-11, the first release build attempt, on lane-13.
 
 Supply mesh
 -----------
@@ -88,7 +88,8 @@ most twice. In top-10 its first round read::
 Results
 -------
 
-The release run (top-11, commit ec95fc4, on the tile of lane-13) ended::
+The first release build attempt (top-11, commit ec95fc4, on the tile of lane-13)
+ended::
 
     FAIL  slack        29 of 31 items passed
             fail output_setup/func/SS: -0.028448 ns (at least 0), u_lane3/scan_out[2] to scan_out[14]; 6 of 593 endpoints miss

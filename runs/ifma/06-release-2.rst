@@ -1,14 +1,14 @@
 Top closure, second release build: layout faults, scan outputs, view limits and skew
 =====================================================================================
 
-Run top-11 (release 1.0) failed on routing, DRC and LVS through two faults of the
+Run top-11, the first release build attempt, failed on routing, DRC and LVS through two faults of the
 routing stage, on six tile scan outputs, and on two of the project's own checks:
 flat timing and flat skew. This record follows the fixes into two builds, both
 from a clean checkout with their own build folders:
 
 * top-12 (commit e979d84): the whole top again from floorplan, on the tile of
   lane-13 with its views written again (the tile's database is unchanged).
-* top-13 (commit 284d8a5), the release run: the routing stage and after again,
+* top-13 (commit 284d8a5), the run that release 1.0 rests on: the routing stage and after again,
   on top-12's clock-tree stage, with larger buffers on the scan outputs and
   25 ps more setup at the tiles' clock pins. Both levels give SIGNOFF PASS.
 
