@@ -9,6 +9,8 @@ set spare_roles {
 # Inputs are split between the two ties, so that each holds loads.
 set spare_high_inputs {nor2 inv1 oai22}
 set spare_suffix _ASAP7_75t_R
+set spare_power VDD
+set spare_ground VSS
 
 # Fixed cells and hard placement blockages, in dbu
 proc spare_obstacles {} {
@@ -148,6 +150,16 @@ proc spare_group {index x y obstacles registers} {
     $inst setPlacementStatus FIRM
     incr site_x [[$inst getMaster] getWidth]
     dict set insts $role $inst
+  }
+
+  # Supplies by hand, because global_connect skips dont_touch cells (ODB-0383)
+  dict for {role inst} $insts {
+    foreach iterm [$inst getITerms] {
+      switch [$iterm getSigType] {
+        POWER { $iterm connect [$block findNet $::spare_power] }
+        GROUND { $iterm connect [$block findNet $::spare_ground] }
+      }
+    }
   }
 
   set low [odb::dbNet_create $block ${prefix}_low]
