@@ -130,10 +130,11 @@ picture-ifma_lane: place-ifma_lane
 	  2>&1 | tee $(lane_build)/logs/picture.log
 	test -s $(lane_build)/reports/place.png
 
-# The routed picture is also written in 64 colours (ImageMagick) for the run records.
+# The routed picture highlights the spare groups, and is also written in 64 colours
+# (ImageMagick) for the run records.
 picture-route-ifma_lane: final-ifma_lane
 	rm -f $(lane_build)/reports/route.png
-	BLOCK=ifma_lane DATABASE=6_final.odb PICTURE=route.png xvfb-run -a $(OPENROAD) -exit -no_init \
+	BLOCK=ifma_lane DATABASE=6_final.odb PICTURE=route.png PICTURE_GROUPS='spare*' xvfb-run -a $(OPENROAD) -exit -no_init \
 	  flow/lib/picture.tcl 2>&1 | tee $(lane_build)/logs/picture_route.log
 	test -s $(lane_build)/reports/route.png
 	convert $(lane_build)/reports/route.png -colors 64 PNG8:$(lane_build)/reports/route_small.png

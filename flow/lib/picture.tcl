@@ -4,6 +4,11 @@
 source flow/lib/design.tcl
 read_db $build_dir/$::env(DATABASE)
 set picture place.png
+if {[info exists ::env(PICTURE_GROUPS)]} {
+  set picture_groups $::env(PICTURE_GROUPS)
+} elseif {![info exists picture_groups]} {
+  set picture_groups {}
+}
 if {[info exists ::env(PICTURE)]} {
   set picture $::env(PICTURE)
 }
