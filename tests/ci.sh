@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Landing checks, in two groups that run side by side
+# Landing checks, in three groups that run side by side
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
@@ -40,8 +40,6 @@ function_group() {
   step sim_reset make sim-reset
   step op_count make test-op-count
   step op_count_selftest make test-op-count-selftest
-  step multiplier_hold make test-multiplier-hold
-  step multiplier_hold_selftest make test-multiplier-hold-selftest
   signoff_step signoff_ifma_function signoff/ifma.toml --only lock,design,bench,coverage,mutants --out build/ci/signoff_ifma
   signoff_step signoff_ifma_lane_function signoff/ifma_lane.toml --only lock,design,bench --out build/ci/signoff_ifma_lane
 }
@@ -53,12 +51,19 @@ flow_group() {
   signoff_step early_ifma signoff/ifma.toml --early build/ifma/1_synth.v --out build/ci/early_ifma
 }
 
+probe_group() {
+  step multiplier_hold make test-multiplier-hold
+  step multiplier_hold_selftest make test-multiplier-hold-selftest
+}
+
 function_group > "$logs/function_group.out" 2>&1 &
 function_pid=$!
 flow_group > "$logs/flow_group.out" 2>&1 &
 flow_pid=$!
-wait $function_pid $flow_pid
-cat "$logs/function_group.out" "$logs/flow_group.out"
+probe_group > "$logs/probe_group.out" 2>&1 &
+probe_pid=$!
+wait $function_pid $flow_pid $probe_pid
+cat "$logs/function_group.out" "$logs/flow_group.out" "$logs/probe_group.out"
 
 passed=$(grep -c '^pass ' "$logs/verdicts")
 failed=$(grep -c '^FAIL ' "$logs/verdicts")
