@@ -24,15 +24,9 @@ foreach instance [$block getInsts] {
 
 # Spare flops off the builder's tree
 # Every spine register sits behind a column clock gate, so the spare flops in the spine and
-# in the strips pulled the tree of the free-running registers across the die, and its skew at
-# the slow corner rose from 33 to 182 ps. They are hung on the finished tree further down.
-set spare_flops {}
-foreach instance [$block getInsts] {
-  if {![string match spare*_flop [$instance getName]]} continue
-  set pin [$instance findITerm CLK]
-  lappend spare_flops [list $instance [[lindex [[$pin getNet] getBTerms] 0] getName]]
-  $pin disconnect
-}
+# in the strips would pull the tree of the free-running registers across the die.
+source flow/lib/spare_clock.tcl
+set spare_flops [detach_spare_flops]
 
 # Register trees of clk and axi_clk
 # Each clock gate sits at the root of its own sub-tree, balanced by level against the
@@ -291,127 +285,6 @@ delay_tree clk tile_register_mean
 delay_tree axi_clk {mean_clock_arrival clk slow}
 
 # Spare flops on the finished tree
-# The spare flops that lie within 30 um of each other and nearest to one ungated net of their
-# clock, among those that arrive at least 20 ps before the mean, share a buffer beside that
-# net's driver. Delay buffers then go in behind that buffer, one a round while its flops are
-# more than 10 ps early on average, so that a later fix finds them clocked like their
-# neighbours. Wired straight to the nets, the flops' long wires loaded the clock gates' tree
-# and moved the mean by 65 ps.
-proc net_clock {net} {
-  for {set depth 0} {$depth < 32 && $net ne "NULL"} {incr depth} {
-    if {[llength [$net getBTerms]]} {
-      return [[lindex [$net getBTerms] 0] getName]
-    }
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL"} break
-    set input [[$driver getInst] findITerm A]
-    if {$input eq "NULL"} break
-    set net [$input getNet]
-  }
-  return ""
-}
-
-# Arrivals are brought up to date first, since the path iterators read them as they stand.
-proc pin_mean {name clock} {
-  sta::worst_slack_cmd max
-  lassign [pin_arrival [get_pins $name] $clock slow] early late
-  return [expr {$early eq "" ? "" : ($early + $late) / 2}]
-}
-
-proc hang_spare_flops {flops} {
-  set block [ord::get_db_block]
-  foreach clock [lsort -unique [lmap flop $flops {lindex $flop 1}]] {
-    set target($clock) [mean_clock_arrival $clock slow]
-    set sources($clock) {}
-  }
-  foreach net [$block getNets] {
-    if {[$net getSigType] ne "CLOCK" || [string match clk_tiles* [$net getName]]} continue
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} continue
-    if {[clock_gate_of $net] ne ""} continue
-    set clock [net_clock $net]
-    if {![info exists target($clock)]} continue
-    set arrival [pin_mean [[$driver getInst] getName]/Y $clock]
-    if {$arrival eq "" || $arrival > $target($clock) - 20.0} continue
-    lappend sources($clock) [list $net {*}[[$driver getInst] getLocation]]
-  }
-
-  set taken [dict create]
-  foreach flop $flops {
-    lassign $flop instance clock
-    lassign [$instance getLocation] x y
-    set best {}
-    foreach source $sources($clock) {
-      lassign $source net source_x source_y
-      set distance [expr {abs($source_x - $x) + abs($source_y - $y)}]
-      if {![llength $best] || $distance < [lindex $best 0]} {
-        set best [list $distance $source]
-      }
-    }
-    if {![llength $best]} {
-      utl::error FLW 75 "no ungated $clock net arrives before the mean for [$instance getName]"
-    }
-    dict lappend taken [lindex $best 1] [list $instance $clock $x $y]
-  }
-
-  # One tap for the flops of a source within 30 um of each other
-  set taps [dict create]
-  dict for {source members} $taken {
-    lassign $source net source_x source_y
-    set cluster {}
-    foreach member [concat [lsort -integer -index 2 $members] [list {}]] {
-      lassign $member instance clock x y
-      if {[llength $cluster]} {
-        lassign [lindex $cluster 0] - - first_x first_y
-        if {$instance ne "" && abs($x - $first_x) + abs($y - $first_y) <= 30 * [$block getDbUnitsPerMicron]} {
-          lappend cluster $member
-          continue
-        }
-        set name clk_spare_tap[dict size $taps]
-        set tap_net [odb::dbNet_create $block $name]
-        $tap_net setSigType CLOCK
-        set buffer [add_buffer $name BUFx4$::cell_suffix $net $tap_net $source_x $source_y]
-        foreach flop $cluster {
-          [[lindex $flop 0] findITerm CLK] connect $tap_net
-        }
-        dict set taps $name [list $buffer [lindex $cluster 0 1] [lmap flop $cluster {lindex $flop 0}]]
-      }
-      set cluster [list $member]
-    }
-  }
-  estimate_parasitics -placement
-
-  for {set round 0} {$round < 16} {incr round} {
-    set added 0
-    dict for {net tap} $taps {
-      lassign $tap buffer clock members
-      set sum 0.0
-      foreach instance $members {
-        set sum [expr {$sum + [pin_mean [$instance getName]/CLK $clock]}]
-      }
-      if {$sum / [llength $members] >= $target($clock) - 10.0} continue
-      set output [$buffer findITerm Y]
-      set tap_net [$output getNet]
-      set name [$tap_net getName]_delay$round
-      set delay_net [odb::dbNet_create $block $name]
-      $delay_net setSigType CLOCK
-      $output disconnect
-      $output connect $delay_net
-      lassign [$buffer getLocation] x y
-      dict set taps $net [list [add_buffer $name BUFx4$::cell_suffix $delay_net $tap_net $x $y] $clock $members]
-      incr added
-    }
-    if {!$added} break
-    estimate_parasitics -placement
-  }
-  dict for {net tap} $taps {
-    lassign $tap buffer clock members
-    set arrivals [lmap instance $members {format %.1f [pin_mean [$instance getName]/CLK $clock]}]
-    utl::info FLW 76 [format "%s: %s at %s ps against a %s mean of %.1f ps (slow)" \
-      [[[$buffer findITerm Y] getNet] getName] [join [lmap instance $members {$instance getName}] ", "] \
-      [join $arrivals ", "] $clock $target($clock)]
-  }
-}
 hang_spare_flops $spare_flops
 
 # Port registers near the mean arrival
