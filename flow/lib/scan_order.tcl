@@ -181,7 +181,9 @@ close $report
 # Buffers left driving nothing
 # They go through the resizer, which keeps a hierarchical netlist consistent: destroying
 # them in the database left the top's module ports dangling and crashed repair_design.
-# The spare buffers drive nothing too, and remove_buffers ignores their dont_touch.
+# The spare buffers drive nothing too, and remove_buffers ignores their dont_touch. The
+# parasitics are estimated again first, for the chains as they now stand (EST-0104).
+estimate_parasitics -placement
 set removed 0
 for {set pass 0} {$pass < 10} {incr pass} {
   set names {}
