@@ -46,11 +46,12 @@ proc spare_add_buffer {name master input_net output_net x y} {
 
 # Hanging the flops
 # The spare flops that lie within 30 um of each other and nearest to one ungated net of their
-# clock, among those that arrive at least 20 ps before the mean, share a buffer beside that
-# net's driver. Delay buffers then go in behind that buffer, one a round while its flops are
-# more than 10 ps early on average, so that a later fix finds them clocked like their
-# neighbours. Wired straight to the nets, the flops' long wires loaded the clock gates' tree
-# and moved the mean by 65 ps.
+# clock, among those that arrive at least 40 ps before the mean, share a tap: a buffer beside
+# that net's driver and one at the flops' centre. Delay buffers then go in at the centre,
+# one a round while the tap's flops are more than 10 ps early on average, so that a later
+# fix finds them clocked like their neighbours. Wired straight to the nets, the flops' long
+# wires loaded the clock gates' tree and moved the mean by 65 ps, and a tap of one buffer
+# beside the net drove a wire across the tile with 67.5 ps of slew.
 proc spare_net_clock {net} {
   for {set depth 0} {$depth < 32 && $net ne "NULL"} {incr depth} {
     if {[llength [$net getBTerms]]} {
@@ -94,7 +95,7 @@ proc hang_spare_flops {flops} {
     set clock [spare_net_clock $net]
     if {![info exists target($clock)]} continue
     set arrival [spare_pin_mean [[$driver getInst] getName]/Y $clock]
-    if {$arrival eq "" || $arrival > $target($clock) - 20.0} continue
+    if {$arrival eq "" || $arrival > $target($clock) - 40.0} continue
     lappend sources($clock) [list $net {*}[[$driver getInst] getLocation]]
   }
 
@@ -130,9 +131,14 @@ proc hang_spare_flops {flops} {
           continue
         }
         set name clk_spare_tap[dict size $taps]
+        set trunk_net [odb::dbNet_create $block ${name}_trunk]
+        $trunk_net setSigType CLOCK
+        spare_add_buffer ${name}_trunk BUFx4$::cell_suffix $net $trunk_net $source_x $source_y
         set tap_net [odb::dbNet_create $block $name]
         $tap_net setSigType CLOCK
-        set buffer [spare_add_buffer $name BUFx4$::cell_suffix $net $tap_net $source_x $source_y]
+        set centre_x [expr {[tcl::mathop::+ {*}[lmap flop $cluster {lindex $flop 2}]] / [llength $cluster]}]
+        set centre_y [expr {[tcl::mathop::+ {*}[lmap flop $cluster {lindex $flop 3}]] / [llength $cluster]}]
+        set buffer [spare_add_buffer $name BUFx4$::cell_suffix $trunk_net $tap_net $centre_x $centre_y]
         foreach flop $cluster {
           [[lindex $flop 0] findITerm CLK] connect $tap_net
         }
