@@ -166,7 +166,7 @@ project's own.
      - Spare flops are fixed but not dont_touch. Their clock pins are on the
        ungated clock before the tree is built, their data is tied low, and they
        are stitched evenly into the chains with their scan pins on the chain.
-       At the top they join the finished tree instead (L6).
+       They join the finished tree instead of the builder's (L6).
      - The clock tree stage and sign-off's clocks check at both levels, and the
        scan shift simulation with the spare flops on the chains
    * - R15
@@ -285,19 +285,21 @@ fix changed the plan and is now part of the specification.
        with some 50 ps in hand.
      - Sign-off output setup at the top in the functional mode
    * - L6
-     - At the top every spine register sits behind a column clock gate, and
-       the free-running registers stand at the spine's west end. Spare flops
-       in the spine slices and the strips, on the clock when the tree was
-       built as R14 asks, spread the builder's tree of the free-running
-       registers across the die, and its skew at the slow corner rose from
-       33 to 182 ps, with 2,229 hold buffers against 869.
+     - Spare flops on the clock when the tree was built, as R14 asks, were
+       balanced poorly. At the top every spine register sits behind a column
+       clock gate, and the free-running registers stand at the spine's west
+       end, so spare flops in the spine slices and the strips spread the
+       builder's tree of the free-running registers across the die: its skew
+       at the slow corner rose from 33 to 182 ps, with 2,229 hold buffers
+       against 869. In the tile eleven spare flops shared one leaf buffer
+       across the core, and sign-off read 63.9 ps of clock-pin slew at the
+       typical corner against 60 ps.
      - Serious
-     - The top's spare flops come off the clock before the tree is built and
-       are hung on the finished tree in the clock stage: the flops within
-       30 um of each other share a buffer beside the nearest ungated clock net
-       that arrives at least 20 ps before the mean, and delay buffers behind
-       it bring them within about 15 ps of the mean. The tile keeps R14 as it
-       stands, since its tree reaches the whole core.
-     - The top's clock-tree report (skew 36.7 ps at the tree stage with the
-       spares in), sign-off's clocks check, flat skew, and the scan shift
-       simulation with the spare flops on the chains
+     - Both levels take the spare flops off the clock before the tree is built
+       and hang them on the finished tree in the clock stage. The flops within
+       30 um of each other share a tap, a buffer beside the nearest ungated
+       clock net that arrives at least 40 ps before the mean and one at the
+       flops' centre, and delay buffers at the centre bring them within about
+       15 ps of the mean.
+     - The clock-tree reports of both levels, sign-off's clocks check, flat
+       skew, and the scan shift simulation with the spare flops on the chains

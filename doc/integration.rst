@@ -774,16 +774,18 @@ found by name.
      - Hold the group's spare inputs. Fixed and dont_touch.
 
 The spare flops are stitched into the chains like any other flop, so they appear
-in the chain lists of the netlist and count in the chain lengths. In the tile they
-are on the clock when the tree is built, and the builder balances them with every
-other sink. At the top every spine register sits behind a column clock gate, and
-spare flops in the spine and the strips pulled the builder's tree of the
-free-running registers across the die (skew at the slow corner from 33 to 182 ps).
-The top's spare flops are therefore hung on the finished tree in its clock stage:
-the flops within 30 um of each other share a buffer beside the nearest ungated
-clock net that arrives at least 20 ps before the mean, and delay buffers behind it
-bring them to within about 15 ps of the mean arrival. The clock stage's log lists
-each tap with its flops and their arrivals.
+in the chain lists of the netlist and count in the chain lengths. They come off
+the clock before the tree is built and are hung on the finished tree in the clock
+stage of each level. On the builder's tree they were balanced poorly: at the top
+every spine register sits behind a column clock gate, and the spare flops pulled
+the tree of the free-running registers across the die (skew at the slow corner
+from 33 to 182 ps), and in the tile eleven of them shared one leaf buffer across
+the core, with 63.9 ps of clock-pin slew at the typical corner against 60 ps. The
+flops within 30 um of each other share a tap, a buffer beside the nearest ungated
+clock net that arrives at least 40 ps before the mean and one at the flops'
+centre, and delay buffers at the centre bring them to within about 15 ps of the
+mean arrival. The clock stage's log lists each tap with its flops and their
+arrivals (``FLW-0076``).
 
 A fix takes the spares nearest to the logic it changes. The chosen inputs are
 disconnected from their tie, and they and the spare's output are connected to the
