@@ -157,8 +157,18 @@ dict for {domain chains} $scan_domains {
     set length [expr {$total / [llength $chains] + ($index < $total % [llength $chains])}]
     incr index
     puts $report "chain $chain on $domain: $scan_in_port\[$chain\] to $scan_out_port\[$chain\], $length flops"
+    # A chain never ends on a spare flop, which can stand anywhere in the level: the scan
+    # output's budget counts on a last register in the top band of its group. In lane-14 a
+    # spare flop 48 um from the pin edge ended a chain and missed it by 41.9 ps.
+    set members [lrange $order $first [expr {$first + $length - 1}]]
+    set tail {}
+    while {[llength $members] > 1 && [string match spare*_flop [[lindex $members end] getName]]} {
+      set tail [concat [list [lindex $members end]] $tail]
+      set members [lrange $members 0 end-1]
+    }
+    set members [concat [lrange $members 0 end-1] $tail [lrange $members end end]]
     set previous ""
-    foreach inst [lrange $order $first [expr {$first + $length - 1}]] {
+    foreach inst $members {
       [$inst findITerm SI] connect $net
       set net [[$inst findITerm QN] getNet]
       if {$net eq "NULL"} {
