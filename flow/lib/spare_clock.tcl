@@ -35,6 +35,8 @@ proc spare_gate_of {net} {
   return ""
 }
 
+# A buffer never takes the name of a net: the netlist then holds a cell and a wire of one
+# name, which Yosys refuses and which makes the SPEF's name map ambiguous.
 proc spare_add_buffer {name master input_net output_net x y} {
   set buffer [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster $master] $name]
   [$buffer findITerm A] connect $input_net
@@ -133,12 +135,12 @@ proc hang_spare_flops {flops} {
         set name clk_spare_tap[dict size $taps]
         set trunk_net [odb::dbNet_create $block ${name}_trunk]
         $trunk_net setSigType CLOCK
-        spare_add_buffer ${name}_trunk BUFx4$::cell_suffix $net $trunk_net $source_x $source_y
+        spare_add_buffer ${name}_trunk_buffer BUFx4$::cell_suffix $net $trunk_net $source_x $source_y
         set tap_net [odb::dbNet_create $block $name]
         $tap_net setSigType CLOCK
         set centre_x [expr {[tcl::mathop::+ {*}[lmap flop $cluster {lindex $flop 2}]] / [llength $cluster]}]
         set centre_y [expr {[tcl::mathop::+ {*}[lmap flop $cluster {lindex $flop 3}]] / [llength $cluster]}]
-        set buffer [spare_add_buffer $name BUFx4$::cell_suffix $trunk_net $tap_net $centre_x $centre_y]
+        set buffer [spare_add_buffer ${name}_buffer BUFx4$::cell_suffix $trunk_net $tap_net $centre_x $centre_y]
         foreach flop $cluster {
           [[lindex $flop 0] findITerm CLK] connect $tap_net
         }
@@ -166,7 +168,7 @@ proc hang_spare_flops {flops} {
       $output disconnect
       $output connect $delay_net
       lassign [$buffer getLocation] x y
-      dict set taps $net [list [spare_add_buffer $name BUFx4$::cell_suffix $delay_net $tap_net $x $y] $clock $members]
+      dict set taps $net [list [spare_add_buffer ${name}_buffer BUFx4$::cell_suffix $delay_net $tap_net $x $y] $clock $members]
       incr added
     }
     if {!$added} break
