@@ -723,6 +723,9 @@ checkout, into one folder per level, ``build/handoff/ifma/`` for the block and
      - Constraints, one file per mode (``func`` and ``shift``)
    * - IR
      - The IR drop maps and the worst-drop table
+   * - Spares
+     - ``LEVEL_spares.csv``: every spare cell with its group, cell and place
+       (see Spare cells and metal-only fixes)
 
 Read first the README's Targets and results and ``signoff/pending``, which give
 the state of the last sign-off runs and what is still open. Then take the
@@ -812,12 +815,16 @@ This release makes no fix, so every spare stands as the flow placed it.
 Open items
 ==========
 
-Both levels pass sign-off in the release run (SIGNOFF PASS for the tile on the
+Release 1.0 passes sign-off at both levels (SIGNOFF PASS for the tile on the
 database of lane-13 and for the top at run top-13, commit 284d8a5), and the
 project's own checks pass on the same build, flat timing and flat skew
 included. The hand-off views were built from those databases and read back by
 ``make check-handoff``. ``signoff/pending`` is empty.
 
-The monitor is not placed in this release. It goes into the boxes given under
+Release 1.1 adds the spare cells. Its state is given in the README under
+Releases and in the run record of release 1.1. Until its top passes sign-off,
+the views to take are those of release 1.0, which hold no spares.
+
+The monitor is not placed in either release. It goes into the boxes given under
 Monitor keep-out by a change of the block, once its views and pin list are
 delivered.

@@ -18,10 +18,12 @@ lane-11,ifma_lane,signoff,10.1,0.0,6.8,0,0,3278.6,3914a22,VDD straps along both 
 top-06,ifma,detailed route,,,,0,0,,3914a22,clean-checkout build on the tile with edge straps; pins moved clear of the straps; 0 violations after 6 passes
 top-07,ifma,signoff,-104.4,,-38.7,0,0,2916.2,3914a22,nets named as instances broke Yosys and SPEF annotation; slew 290 pins; port skew 32 registers
 top-08,ifma,ECO,-103.8,-1647.7,-15.5,0,,,6eed70f,nets renamed; 572 slew and 424 hold buffers; full reroute; only scan outputs miss setup
-top-09,ifma,signoff,-104.1,,-15.7,0,0,3064.7,6eed70f,23 pass; open: scan-output setup, scan-hop hold, 53 slew pins, one port register, VSS drop 2.06%
+top-09,ifma,signoff,-104.1,,-15.7,0,0,3064.7,6eed70f,"23 pass; open: scan-output setup, scan-hop hold, 53 slew pins, one port register, VSS drop 2.06%"
 lane-12,ifma_lane,signoff,14.2,0.0,7.2,0,0,3129.8,a036d80,chains stitched again by clock sub-tree (860 hold buffers against 2824); M5 pairs centred and side-edge VDD straps; 7 RVT to LVT swaps took setup from -4.4 to +14.2 ps; SIGNOFF FAIL on ir VDD 0.619% beside the keep-out
 lane-13,ifma_lane,signoff,18.6,0.0,2.6,0,0,3136.3,decd76b,M5 pairs back beside the keep-out with the side-edge straps; scan outputs within 208 ps of the mean clock; ir VDD 0.475% VSS 0.501%; SIGNOFF PASS 27 checks (clean-checkout release build)
 top-10,ifma,ECO,-91.3,-2705.3,-7.5,0,0,,9c380cb,on lane-12; wider mesh; scan outputs timed; tile scan-output buffers; routed clean; extracted setup -91.3 ps on tile scan_out[2] (the tile's 495 ps arc) and -65.3 ps on a north tile's result output; stopped in the first ECO round once the in-session ECO had shown it routes incrementally
 top-11,ifma,signoff,-28.4,-118.3,5.8,0,13566,2957.6,ec95fc4,first release build attempt on lane-13; buffers at every tile output; 2 ECO rounds in the routing session; 22 pass; hold slew port skew and IR pass (VDD 1.376% VSS 1.541%); fail: 6 tile scan outputs -28.4 ps; routing and LVS on the dropped router patches and the M9 supply pin short (fixed in 713129c)
 top-12,ifma,signoff,-11.1,-30.7,7.8,0,0,3048.8,e979d84,clean-checkout build on lane-13 with views limiting input slew to 80 ps; routing DRC and LVS pass (713129c built); resistance-aware routing; 2 ECO rounds; 26 pass; open: 5 tile scan outputs -11.1 ps behind a BUFx4 and a BUFx3; flat skew 68.1 ps; flat setup -28.7 ps on scan inputs into the tiles
-top-13,ifma,signoff,8.8,0.0,3.4,0,0,3063.9,284d8a5,release run: routing stage onwards on top-12's tree with BUFx12 and BUFx12f on the scan outputs and 25 ps more setup at the tiles' clock pins; 2 ECO rounds (353 cells then none); SIGNOFF PASS 29 checks; own checks pass (flat setup +4.9 ps, flat hold +8.0 ps, flat skew 73.4 ps, combined drop 17.05 mV)
+top-13,ifma,signoff,8.8,0.0,3.4,0,0,3063.9,284d8a5,"release run: routing stage onwards on top-12's tree with BUFx12 and BUFx12f on the scan outputs and 25 ps more setup at the tiles' clock pins; 2 ECO rounds (353 cells then none); SIGNOFF PASS 29 checks; own checks pass (flat setup +4.9 ps, flat hold +8.0 ps, flat skew 73.4 ps, combined drop 17.05 mV)"
+lane-14,ifma_lane,signoff,,,,0,,,9e5f847,release 1.1 build from an empty folder with 16 spare groups on the builder's tree; clocks fail: 63.9 ps clock-pin slew at TT on spare08_flop (eleven spare flops on one leaf buffer); rest of the run stopped with it
+lane-15,ifma_lane,signoff,12.3,0.0,8.7,0,0,3160.3,e2afe96,release 1.1 build from an empty folder; spare flops hung on the finished tree through shared taps; ECO stage stopped at 95f5f0d on scan_out[3] -41.9 ps (a spare flop ended chain 3) and the folder ran on from the clock tree at e2afe96; clocks (slew 46.1 ps) slack routing DRC LVS pass; rtl equiv structure crossings gatesim power ir stopped in Yosys on a cell and a wire of one name (clk_spare_tap0) and 52 tap nets had partial parasitics (fixed in ba3f788); spare distance 16.96 um

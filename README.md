@@ -13,42 +13,53 @@ registers.
 
 ## State
 
-Both levels sign off in the release run: SIGNOFF PASS for `ifma_lane` and for
-`ifma`, from `make -j2 signoff` at commit 284d8a5 in a clean checkout beside the
-locked limits, with a build folder of its own. That folder took the tile's
-stages (the database of lane-13) and the top's stages up to the clock tree
-(top-12's) by their content keys, since nothing they read had changed between
-those builds and 284d8a5; the make then wrote the tile's views, signed the tile
-off again, and built the top from routing (run top-13).
+Release 1.0 signs off at both levels. Release 1.1, which adds spare cells for
+metal-only fixes and the monitor keep-out notes for chip integration, has no
+sign-off verdict yet: see "Releases" below for what each holds.
 
 | level | verdict | run |
 |---|---|---|
-| `ifma_lane` | SIGNOFF PASS, 27 checks | lane-13 database, signed off again at 284d8a5 |
-| `ifma` | SIGNOFF PASS, 29 checks | top-13, 284d8a5 |
+| `ifma_lane` | SIGNOFF PASS, 27 checks (release 1.0) | lane-13; for release 1.1, lane-15 passed 19 checks and failed every check that reads the netlist on a naming fault, fixed in ba3f788 and being rebuilt (lane-16) |
+| `ifma` | SIGNOFF PASS, 29 checks (release 1.0) | top-13; for release 1.1 the top has been built to the clock tree only |
 
-The project's own checks on the same build pass: the SLVT share (0.00% at both
-levels), the four-state reset simulation, the scan shift through all 4 tile
-chains and all 48 top chains, flat timing across the hierarchy (func setup
-+4.9 ps at the slow corner, hold +8.0 ps at the fast corner, shift at both),
-flat skew (73.4 ps against 100 ps) and the combined drop at 1.25 times
-(17.05 mV on VSS at `u_lane0`: 2.44% of 0.7 V, 2.71% of 0.63 V). They were run
-with their make targets' commands on the release build while sign-off's DRC was
-still running; the make's own `make -k checks`, which repeats
-them, had not finished when this was written. `signoff/pending` is empty.
+`signoff/pending` is empty.
 
-`make handoff` built every view of both levels from the top-13 and lane-13
-databases (GDS, LEF, Liberty at three corners with the 80 ps input limit,
-netlists, SPEF, SDC, IR maps), and `make check-handoff` read every view back and
-passed; the IR maps in the hand-off were then refreshed from top-13 by
-`make ir-maps` and `make handoff`. Release 1.0 (top-11 at ec95fc4, lane-13 at
-decd76b) is described in `runs/ifma/05-closure.rst`, and top-12 and
-top-13 in `runs/ifma/06-release-2.rst`.
+## Releases
+
+| release | commit | runs | build | result |
+|---|---|---|---|---|
+| 1.0 | 8fbab4a (design 284d8a5) | lane-13, top-13 | a clean checkout beside the locked limits, with an empty build folder: `make -j2 signoff SIGNOFF_JOBS=6` exited 0 after 150 minutes on 15 cores | SIGNOFF PASS at both levels (tile 27 checks, top 29); every own check passes: SLVT 0.00%, reset, scan shift through every chain, flat timing +4.9 ps setup and +8.0 ps hold, flat skew 73.4 ps, combined drop 17.05 mV (2.71% of 0.63 V); `make handoff` and `make check-handoff` pass |
+| 1.1 (not released) | design ba3f788 | lane-14, lane-15, lane-16 | clean checkouts beside the locked limits, each run from an empty build folder except that lane-15 and lane-16 ran on from the clock tree stage in lane-15's folder | no verdict yet: lane-14 missed the tile's clock-pin slew (63.9 ps against 60 at a spare flop), lane-15 passed clocks, slack, routing, DRC and LVS and stopped on a naming fault in every netlist check; the largest distance to a spare group is 16.96 um in the tile and 16.58 um from a top register at placement |
+
+Release 1.1 keeps the function, RTL, clocks, ports, outlines, budgets and
+limits of 1.0 and adds:
+
+* spare groups at both levels (NAND2, NOR2, two inverters, buffer, AOI22,
+  OAI22, XOR2 and an SDFH scan flop, RVT, held by a tie-high and a tie-low
+  cell): 16 in the tile and 38 at the top, placed at the end of global
+  placement. The spare flops are on the scan chains and on the finished clock
+  tree. `make check-spares` measures the largest distance to a group and the
+  hand-off lists every spare;
+* the monitor keep-out boxes in the top's coordinates, with what lies over each
+  layer by layer, and a section on metal-only fixes, in the integration notes;
+* a bench probe that the gated multiplier registers hold while their element is
+  masked or idle (`make test-multiplier-hold`), which kills the tile mutant
+  "multiplier_enable stuck at 1" that sign-off's mutant run leaves standing,
+  since its bench may not reach inside the design.
+
+What release 1.1 still needs: lane-16 and the top on its views, sign-off of
+both, the own checks (flat timing and skew, the scan shift with the spare flops,
+the combined drop), the hand-off with its spare lists, the IR maps and the
+keep-out table from the new databases. The run records are
+`runs/ifma/05-closure.rst` (top-11, the first release build attempt),
+`runs/ifma/06-release-2.rst` (top-12 and top-13, release 1.0) and
+`runs/ifma/07-release-1.1.rst` (release 1.1).
 
 ## Targets and results
 
-Figures come from the release run, top-13 (284d8a5), and the tile database of
+Figures come from release 1.0: the run top-13 (284d8a5) and the tile database of
 lane-13 (decd76b, signed off again at 284d8a5 with the same figures) unless
-stated.
+stated. The figures of release 1.1 are in `runs/ifma/07-release-1.1.rst`.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -105,7 +116,7 @@ Nothing else is fetched.
 
 ## Building and testing
 
-    make ci                    # the landing checks, 12 to 18 minutes on 15 cores
+    make ci                    # the landing checks, about 11 minutes on 15 cores
     make place-ifma_lane       # tile: synthesis, floorplan, scan, placement
     make final-ifma_lane       # tile: clock tree, routing, fill, GDS
     make views-ifma_lane       # tile: abstract and one timing view a corner, for the top
@@ -117,9 +128,14 @@ Nothing else is fetched.
                                # drop maps and the worst-drop table under runs/ir/, from sign-off's solves
     make handoff               # views for chip integration under build/handoff/, after make signoff
     make test-op-count         # OP_COUNT read back over 2^21 results (about 20 s, also in make ci)
+    make test-multiplier-hold  # the bench with the multiplier-hold probe (about 4 min, also in make ci)
+    make check-spares          # largest distance to a spare group at both levels (also in make checks)
+    make picture-route-ifma_lane picture-route-ifma
+                               # routed pictures with the spare groups highlighted
 
 `make ci` checks the reference model against plain integer products, runs the
-four-state reset simulation, runs the function sign-off (design rules, the
+four-state reset simulation, the two long bench runs and their self-tests on
+mutated copies of the RTL, runs the function sign-off (design rules, the
 testbench, coverage and mutants) at both levels,
 takes the tile through global placement with its design and floorplan checks,
 synthesizes the top and runs the early sign-off of both levels. It ends with a
