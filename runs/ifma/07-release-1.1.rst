@@ -154,5 +154,6 @@ the IR drop of both levels and the combined drop, power, the scan shift
 simulation with the spare flops on the chains, the hand-off with its spare lists
 and ``make check-handoff``, and the IR maps. The tile's structure, equivalence
 and RTL checks passed with the spares in on the clock-tree database of the
-development build, with the spare flops still on the builder's tree, and the placement check
-passed on lane-15.
+development build twice: with the spare flops on the builder's tree, and with
+them hung on taps whose buffers are named apart from their nets (ba3f788), where
+placement, crossings and the gate-level simulation (22 of 22 runs) passed too. The placement check also passed on lane-15.
