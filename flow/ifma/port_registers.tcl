@@ -1,23 +1,6 @@
 # Port registers and their clock arrival
 
-proc clock_gate_of {net} {
-  while {$net ne "NULL"} {
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL"} {
-      return ""
-    }
-    set inst [$driver getInst]
-    if {[string match ICG* [[$inst getMaster] getName]]} {
-      return [$inst getName]
-    }
-    set input [$inst findITerm A]
-    if {$input eq "NULL"} {
-      return ""
-    }
-    set net [$input getNet]
-  }
-  return ""
-}
+source flow/lib/clock_gates.tcl
 
 proc is_register {inst} {
   set master [$inst getMaster]

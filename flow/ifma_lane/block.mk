@@ -20,7 +20,7 @@ lane_global_place_key := $(call stage_key,$(lane_floorplan_key),$(lane_session) 
   flow/lib/global_place.tcl flow/lib/spares.tcl flow/ifma_lane/spares.tcl flow/lib/scan_stitch.tcl)
 lane_repair_key := $(call stage_key,$(lane_global_place_key),$(lane_session) flow/lib/repair.tcl)
 lane_place_key := $(call stage_key,$(lane_repair_key),$(lane_session) flow/lib/detail_place.tcl)
-lane_cts_key := $(call stage_key,$(lane_place_key),$(lane_session) flow/lib/cts.tcl flow/ifma_lane/clock.tcl flow/lib/spare_clock.tcl \
+lane_cts_key := $(call stage_key,$(lane_place_key),$(lane_session) flow/lib/cts.tcl flow/ifma_lane/clock.tcl flow/lib/spare_clock.tcl flow/lib/clock_gates.tcl \
   flow/lib/scan_order.tcl)
 lane_route_key := $(call stage_key,$(lane_cts_key),$(lane_session) flow/lib/route.tcl)
 lane_eco_key := $(call stage_key,$(lane_route_key),$(lane_session) flow/lib/eco.tcl)

@@ -4,6 +4,8 @@
 # the tile eleven of them hung on one leaf buffer across the core with 76 ps of clock-pin
 # slew. So the flops come off the clock before the tree is built and are hung on it after.
 
+source flow/lib/clock_gates.tcl
+
 # Spare flops of the level with their clock port, taken off the clock
 proc detach_spare_flops {} {
   set flops {}
@@ -14,25 +16,6 @@ proc detach_spare_flops {} {
     $pin disconnect
   }
   return $flops
-}
-
-proc spare_gate_of {net} {
-  while {$net ne "NULL"} {
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL"} {
-      return ""
-    }
-    set inst [$driver getInst]
-    if {[string match ICG* [[$inst getMaster] getName]]} {
-      return [$inst getName]
-    }
-    set input [$inst findITerm A]
-    if {$input eq "NULL"} {
-      return ""
-    }
-    set net [$input getNet]
-  }
-  return ""
 }
 
 # A buffer never takes the name of a net: the netlist then holds a cell and a wire of one
@@ -93,7 +76,7 @@ proc hang_spare_flops {flops} {
     if {[$net getSigType] ne "CLOCK" || [string match clk_tiles* [$net getName]]} continue
     set driver [$net getFirstOutput]
     if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} continue
-    if {[spare_gate_of $net] ne ""} continue
+    if {[clock_gate_of $net] ne ""} continue
     set clock [spare_net_clock $net]
     if {![info exists target($clock)]} continue
     set arrival [spare_pin_mean [[$driver getInst] getName]/Y $clock]
