@@ -29,7 +29,7 @@ sign-off verdict yet: see "Releases" below for what each holds.
 | release | commit | runs | build | result |
 |---|---|---|---|---|
 | 1.0 | 8fbab4a (design 284d8a5) | lane-13, top-13 | a clean checkout beside the locked limits, with an empty build folder: `make -j2 signoff SIGNOFF_JOBS=6` exited 0 after 150 minutes on 15 cores | SIGNOFF PASS at both levels (tile 27 checks, top 29); every own check passes: SLVT 0.00%, reset, scan shift through every chain, flat timing +4.9 ps setup and +8.0 ps hold, flat skew 73.4 ps, combined drop 17.05 mV (2.71% of 0.63 V); `make handoff` and `make check-handoff` pass |
-| 1.1 (not released) | design ba3f788 | lane-14, lane-15, lane-16 | clean checkouts beside the locked limits, each run from an empty build folder except that lane-15 and lane-16 ran on from the clock tree stage in lane-15's folder | no verdict yet: lane-14 missed the tile's clock-pin slew (63.9 ps against 60 at a spare flop), lane-15 passed clocks, slack, routing, DRC and LVS and stopped on a naming fault in every netlist check; the largest distance to a spare group is 16.96 um in the tile and 16.58 um from a top register at placement |
+| 1.1 (not released) | design b19e5cb | lane-14, lane-15, lane-16 | clean checkouts beside the locked limits, each run from an empty build folder except that lane-15 and lane-16 ran on from the clock tree stage in lane-15's folder | no verdict yet: lane-14 missed the tile's clock-pin slew (63.9 ps against 60 at a spare flop), lane-15 passed clocks, slack, routing, DRC and LVS and stopped on a naming fault in every netlist check; the largest distance to a spare group is 16.96 um in the tile and 16.58 um from a top register at placement |
 
 Release 1.1 keeps the function, RTL, clocks, ports, outlines, budgets and
 limits of 1.0 and adds:
