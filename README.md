@@ -19,7 +19,7 @@ sign-off verdict yet: see "Releases" below for what each holds.
 
 | level | verdict | run |
 |---|---|---|
-| `ifma_lane` | SIGNOFF PASS, 27 checks (release 1.0) | lane-13; for release 1.1, lane-15 passed 19 checks and failed every check that reads the netlist on a naming fault, fixed in ba3f788 and being rebuilt (lane-16) |
+| `ifma_lane` | SIGNOFF PASS, 27 checks (release 1.0) | lane-13; for release 1.1, lane-15 passed 19 checks and failed every check that reads the netlist on a naming fault, fixed in ba3f788; its rebuild (lane-16) was stopped in routing |
 | `ifma` | SIGNOFF PASS, 29 checks (release 1.0) | top-13; for release 1.1 the top has been built to the clock tree only |
 
 `signoff/pending` is empty.
