@@ -117,15 +117,52 @@ dict for {domain chains} $scan_domains {
     utl::error FLW 42 "no scan flops are clocked from $domain"
   }
 
+  # Spare flops apart from the registers
+  set spares {}
+  set registers {}
+  dict for {group members} $groups {
+    set kept {}
+    foreach flop $members {
+      if {[string match spare*_flop [[lindex $flop 0] getName]]} {
+        lappend spares [concat $flop [list $group]]
+      } else {
+        lappend kept $flop
+        lappend registers $flop
+      }
+    }
+    dict set groups $group $kept
+  }
+
   # Groups west to east by their mean x, and each in bands of rows
   set keyed {}
   dict for {group members} $groups {
+    if {![llength $members]} continue
     set sum 0
     foreach flop $members {
       set sum [expr {$sum + [lindex $flop 1]}]
     }
     lappend keyed [list [expr {$sum / [llength $members]}] $group]
   }
+
+  # Each spare flop follows its nearest register
+  # The spare flops of a tap form a group of their own. Ordered west to east among the
+  # register groups, the top's spares were chained spine to south strip to north strip,
+  # with hops of 93 and 185 um over the tiles, and one such net stopped the incremental
+  # global route of repair_design (GRT-0183).
+  set spares_after [dict create]
+  foreach spare $spares {
+    lassign $spare inst x y group
+    set nearest ""
+    foreach flop $registers {
+      set distance [expr {abs([lindex $flop 1] - $x) + abs([lindex $flop 2] - $y)}]
+      if {$nearest eq "" || $distance < $nearest_distance} {
+        set nearest [lindex $flop 0]
+        set nearest_distance $distance
+      }
+    }
+    dict lappend spares_after $nearest [list $inst $group]
+  }
+
   set order {}
   set group_of [dict create]
   foreach item [lsort -integer -index 0 $keyed] {
@@ -133,6 +170,18 @@ dict for {domain chains} $scan_domains {
     foreach inst [scan_bands [dict get $groups $group] $band_height] {
       lappend order $inst
       dict set group_of $inst $group
+      if {[dict exists $spares_after $inst]} {
+        foreach spare [dict get $spares_after $inst] {
+          lappend order [lindex $spare 0]
+          dict set group_of [lindex $spare 0] [lindex $spare 1]
+        }
+      }
+    }
+  }
+  if {[dict exists $spares_after ""]} {
+    foreach spare [dict get $spares_after ""] {
+      lappend order [lindex $spare 0]
+      dict set group_of [lindex $spare 0] [lindex $spare 1]
     }
   }
 
