@@ -303,3 +303,16 @@ fix changed the plan and is now part of the specification.
        15 ps of the mean.
      - The clock-tree reports of both levels, sign-off's clocks check, flat
        skew, and the scan shift simulation with the spare flops on the chains
+   * - L7
+     - The spare flops behind each clock tap of the top formed a scan group of
+       their own, ordered among the register groups by mean x. The chain then
+       ran from the spine's west end to the south strip, on to the north strip
+       and back, with hops of 93 and 185 um over the tiles, and the top's
+       routing stage stopped on the first of them in the incremental global
+       route of ``repair_design`` (GRT-0183, heap underflow in the 3D maze).
+     - Moderate
+     - Each spare flop follows its nearest register in the chain. A strip's
+       spare flop is still about 80 um from any register, so its hops cross one
+       tile straight on M7.
+     - The top's routing stage, the scan shift simulation of every chain, and
+       sign-off hold in both modes

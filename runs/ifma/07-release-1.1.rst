@@ -97,6 +97,27 @@ Each tap and delay buffer had the name of the net it drives, so the netlist held
 a cell and a wire of one name, and the SPEF's name map listed each name twice.
 The buffers now take names of their own (ba3f788).
 
+**Spare flops chained across the die (top).** The spare flops behind each tap of
+the top formed a scan group of their own, and the groups were chained west to
+east by their mean x, so the chain ran from the spine's west end to the south
+strip, on to the north strip and back to the spine::
+
+    spare00_flop    39.744   95.850
+    spare26_flop    44.172    2.970
+    spare27_flop    44.172  188.460
+    spare01_flop    48.492   95.850
+
+The top's routing stage on the development build (the clock tree of b19e5cb)
+stopped in the incremental global route of ``repair_design`` on the first of these
+hops::
+
+    [ERROR GRT-0183] Net spare00_flop_scan: heap underflow during 3D maze routing.
+
+Each spare flop now follows its nearest register in the chain (0de0696). A
+strip's spare flop still has no register within 80 um, so its two hops reach
+across a tile to the spine (or, for ``spare26_flop``, to the west strip), but
+each runs straight along the vertical M7 and no hop joins two strips.
+
 Tile mutant
 -----------
 
