@@ -244,8 +244,8 @@ with the block's insertion delay, so that the core's registers and the block's
 port registers see an edge together.
 
 The insertion figures below are mean register clock arrivals from the clock pin,
-as sign-off measured them in the release runs. The port budgets of the top count
-from the top's figure.
+as sign-off measured them in the release 1.1 build (runs top-14 and lane-18,
+commit 0de0696). The port budgets of the top count from the top's figure.
 
 .. list-table::
    :header-rows: 1
@@ -257,20 +257,20 @@ from the top's figure.
      - FF
      - Run
    * - ``clk``, the top's registers
-     - 450.1 ps
-     - 332.3 ps
-     - 265.7 ps
-     - top-11 (ec95fc4)
+     - 456.7 ps
+     - 339.0 ps
+     - 271.6 ps
+     - top-14
    * - ``axi_clk``, the top's registers
-     - 462.1 ps
-     - not recorded
-     - not recorded
-     - top-11
+     - 463.2 ps
+     - 339.9 ps
+     - 267.0 ps
+     - top-14
    * - ``clk``, tile alone, from its own clock pin
-     - 244.1 ps
-     - 178.0 ps
-     - 141.4 ps
-     - lane-13 (decd76b)
+     - 250.1 ps
+     - 182.5 ps
+     - 145.0 ps
+     - lane-18
 
 
 Resets and the scheduler
@@ -401,9 +401,9 @@ section IR drop split.
 Power and current
 -----------------
 
-These figures come from the release runs lane-13 (decd76b) and top-11 (ec95fc4),
-through the worst-drop table that ``make ir-maps`` writes (``runs/ir/``). The top
-of top-11 is not signed off, but its grid and power checks passed.
+These figures come from the release 1.1 build, runs lane-18 and top-14 (commit
+0de0696), through the worst-drop table that ``make ir-maps`` writes
+(``runs/ir/``).
 
 .. list-table::
    :header-rows: 1
@@ -413,32 +413,32 @@ of top-11 is not signed off, but its grid and power checks passed.
      - Value
      - Run
    * - Power, power-virus window, TT, one tile
-     - 18.07 mW
-     - lane-13
+     - 18.33 mW
+     - lane-18
    * - Power, power-virus window, TT, block with eight tiles
-     - 169.69 mW
-     - top-11
+     - 173.05 mW
+     - top-14
    * - Current per rail at 0.7 V, one tile
-     - 25.81 mA
-     - lane-13
+     - 26.18 mA
+     - lane-18
    * - Current per rail at 0.7 V, block
-     - 242.41 mA
-     - top-11
+     - 247.22 mA
+     - top-14
    * - Worst bump, VDD
-     - 25.69 mA, 32.12 mA at 1.25 times
-     - top-11
+     - 26.22 mA, 32.78 mA at 1.25 times
+     - top-14
    * - Worst bump, VSS
-     - 25.48 mA, 31.85 mA at 1.25 times
-     - top-11
+     - 26.03 mA, 32.53 mA at 1.25 times
+     - top-14
    * - Drop at 1.0 times, tile, VDD and VSS
-     - 3.32 mV (0.475%) and 3.51 mV (0.501%)
-     - lane-13
+     - 3.42 mV (0.489%) and 3.40 mV (0.486%)
+     - lane-18
    * - Drop at 1.0 times, top, VDD and VSS
-     - 9.63 mV (1.375%) and 10.79 mV (1.541%)
-     - top-11
+     - 8.93 mV (1.276%) and 10.97 mV (1.568%)
+     - top-14
    * - Drop at 1.25 times, levels added, VDD and VSS
-     - 12.03 mV and 17.00 mV (2.70% of 0.63 V)
-     - lane-13 and top-11
+     - 12.13 mV and 17.10 mV (2.71% of 0.63 V)
+     - lane-18 and top-14
 
 Percentages are of 0.7 V unless stated. The worst clock buffer of each rail has a
 line of its own in the worst-drop table.
@@ -551,7 +551,7 @@ placed MX. The table gives the corners and the boxes in the block's frame, in um
      - 163.733
 
 The table and the contents below were made by ``scripts/keep_out_table.tcl`` from
-the databases of run top-13 (commit 284d8a5) and lane-13. The script takes the
+the databases of runs top-14 and lane-18 (commit 0de0696, release 1.1). The script takes the
 hard blockage from the tile's database, moves it by the origin and orientation of
 each tile instance in the top's database, and lists every shape of either
 database that overlaps a box. It also checks that the box in the tile holds no
@@ -588,15 +588,15 @@ box.
      - tile
      - VDD straps at x = 22.572 and 27.972 um and VSS straps at x = 19.872 and
        25.272 um, 0.12 um wide, every 5.4 um on each net, along the whole depth
-       of the tile. Signal wires of 135 nets, 82 of them straight across.
+       of the tile. Signal wires of 142 nets, 74 of them straight across.
      - The signal wires
    * - M6
      - tile
      - VDD straps at y = 22.410 and 27.810 um and VSS straps at y = 25.110 and
        30.510 um, 0.288 um wide, every 5.4 um on each net, across the whole
        width of the tile. These are the tile's supply pins, joined to the M5
-       straps by four via arrays on each net inside the box. Signal wires of 94
-       nets, 39 of them straight across, and 85 signal vias to M5.
+       straps by four via arrays on each net inside the box. Signal wires of 99
+       nets, 31 of them straight across, and 113 signal vias to M5.
      - The signal wires
    * - M7
      - top
@@ -623,8 +623,10 @@ box.
        and 290.59 and 296.67 um over the same pairs.
      - No
 
-In all, 172 signal nets of the tile pass over the box on M5 or M6, and none of
-them is a clock net.
+In all, 171 signal nets of the tile pass over the box on M5 or M6. Two of them
+are clock nets: the root net of the array's gated clock (``clknet_0_array_clock``)
+and the trunk of one spare flop's clock tap (``clk_spare_tap4_trunk``). A
+monitor that is sensitive to coupling from a clock edge must allow for them.
 
 A monitor in the box can take VDD from the tile's M5 straps at x = 22.572 and
 27.972 um or its M6 straps at y = 22.410 and 27.810 um, and VSS from the M5 straps
@@ -634,12 +636,11 @@ net is fed right beside the monitor. The change of the block places the monitor
 in the box, joins its supply pins to these straps and routes its signal pins as
 its pin list requires.
 
-The spare cells (see Spare cells and metal-only fixes) change only cell placement
-and signal routing, never the straps, and no spare can stand in the box, because
-the blockage keeps it out. A build with spares therefore leaves the boxes, the
-empty M1 to M4 and every strap above as they are here. The signal wires on M5
-and M6 in the tile and on M7 at the top follow the routing, and their counts must
-be taken again from the new databases with the script.
+No spare can stand in the box, because the blockage keeps it out, and the
+figures above are from the build with spares. The boxes, the empty M1 to M4 and
+every strap above do not depend on the routing. The signal wires on M5 and M6 in
+the tile follow it, so their counts must be taken again with the script after any
+change of the tile, a metal-only fix included.
 
 
 Scan
@@ -659,21 +660,23 @@ Every flop is a scan flop (SDFH), and the block has 48 chains, each with its own
    * - 4t+3 to 4t, for t = 0 to 7
      - Chains 0 to 3 of tile ``u_lane<t>``
      - ``clk``
-     - one of 745, three of 744
+     - one of 749, three of 748
    * - 46 to 32
      - The top's ``clk`` chains 0 to 14
      - ``clk``
-     - 298 or 299
+     - 301 or 300
    * - 47
      - The top's ``axi_clk`` chain
      - ``axi_clk``
-     - 63
+     - 64
 
-The tile's four chains (744 or 745 flops) are from the scan shift simulation of
-run lane-13. The top's own chains split its 4,474 ``clk`` flops 15 ways, 298 or
-299 each, and its 63 ``axi_clk`` flops into one chain. The longest chain takes 745 shift cycles, 7.45 us at 100 MHz. SDFH
-has only an inverting output, so a chain of odd length returns its input
-inverted.
+The chain lengths are from the scan shift simulation of release 1.1 (runs
+lane-18 and top-14), and they count the spare flops. The tile's 2,993 flops
+(2,977 and 16 spares) form four chains of 748 or 749. The top's own chains split
+its 4,511 ``clk`` flops (37 of them spares) 15 ways, 300 or 301 each, and its 64
+``axi_clk`` flops (one spare) form one chain. The longest chain takes 749 shift
+cycles, 7.49 us at 100 MHz. SDFH has only an inverting output, so a chain of odd
+length returns its input inverted.
 
 In the ``shift`` mode ``scan_en`` is 1 and both clocks run at 10 ns (100 MHz), in
 phase. The ports keep their 3,000 ps budgets (see Pins), against ``axi_clk`` for
@@ -815,15 +818,17 @@ This release makes no fix, so every spare stands as the flow placed it.
 Open items
 ==========
 
-Release 1.0 passes sign-off at both levels (SIGNOFF PASS for the tile on the
-database of lane-13 and for the top at run top-13, commit 284d8a5), and the
-project's own checks pass on the same build, flat timing and flat skew
-included. The hand-off views were built from those databases and read back by
-``make check-handoff``. ``signoff/pending`` is empty.
+Release 1.0 passes sign-off at both levels (lane-13 and top-13, commit 284d8a5),
+and the project's own checks pass on the same build. It holds no spares.
 
-Release 1.1 adds the spare cells. Its state is given in the README under
-Releases and in the run record of release 1.1. Until its top passes sign-off,
-the views to take are those of release 1.0, which hold no spares.
+Release 1.1 adds the spare cells. Its clean build at commit 0de0696 (runs
+lane-18 and top-14) passes sign-off at both levels, and the hand-off was built
+from it, but one own check fails: flat timing reads -8.9 ps of setup at the slow
+corner on five scan inputs into the tiles, in the functional mode, against
++34.8 ps on the top's own view of the same path. Until that is closed, the views
+to take are those of release 1.0. The figures in this document are from the
+release 1.1 build, which differs from 1.0 only by the spares. ``signoff/pending``
+is empty.
 
 The monitor is not placed in either release. It goes into the boxes given under
 Monitor keep-out by a change of the block, once its views and pin list are

@@ -27,3 +27,7 @@ top-12,ifma,signoff,-11.1,-30.7,7.8,0,0,3048.8,e979d84,clean-checkout build on l
 top-13,ifma,signoff,8.8,0.0,3.4,0,0,3063.9,284d8a5,"release run: routing stage onwards on top-12's tree with BUFx12 and BUFx12f on the scan outputs and 25 ps more setup at the tiles' clock pins; 2 ECO rounds (353 cells then none); SIGNOFF PASS 29 checks; own checks pass (flat setup +4.9 ps, flat hold +8.0 ps, flat skew 73.4 ps, combined drop 17.05 mV)"
 lane-14,ifma_lane,signoff,,,,0,,,9e5f847,release 1.1 build from an empty folder with 16 spare groups on the builder's tree; clocks fail: 63.9 ps clock-pin slew at TT on spare08_flop (eleven spare flops on one leaf buffer); rest of the run stopped with it
 lane-15,ifma_lane,signoff,12.3,0.0,8.7,0,0,3160.3,e2afe96,release 1.1 build from an empty folder; spare flops hung on the finished tree through shared taps; ECO stage stopped at 95f5f0d on scan_out[3] -41.9 ps (a spare flop ended chain 3) and the folder ran on from the clock tree at e2afe96; clocks (slew 46.1 ps) slack routing DRC LVS pass; rtl equiv structure crossings gatesim power ir stopped in Yosys on a cell and a wire of one name (clk_spare_tap0) and 52 tap nets had partial parasitics (fixed in ba3f788); spare distance 16.96 um
+lane-16,ifma_lane,route,,,,,,,ba3f788,release 1.1 tile from the clock tree stage in lane-15's folder with the spare clock buffers named apart from their nets; stopped in detailed routing by the end of the session
+lane-17,ifma_lane,route,,,,,,,fd9a91a,release 1.1 build from an empty folder; stopped by hand in the tile's detailed routing once the top's routing stage on the development build had stopped with GRT-0183 on a spare flop's scan hop (spare flops chained across the die)
+lane-18,ifma_lane,signoff,16.5,0.0,4.6,0,0,3160.6,0de0696,"release 1.1 build from an empty folder (make -j2 signoff); spare flops follow their nearest register in the chains; SIGNOFF PASS 27 checks; clock-pin slew 45.8 ps; port skew 17.5 ps; IR VDD 0.489% VSS 0.486%; 18.33 mW; 932 hold buffers; 19,572 placed cells"
+top-14,ifma,signoff,12.7,0.0,8.1,0,0,3131.8,0de0696,"release 1.1 build from an empty folder (make -j2 signoff) on lane-18's views; 38 spare groups; 2 ECO rounds (499 cells; then setup +7.8 hold +8.1 ps on the flow's extraction); SIGNOFF PASS 29 checks; reg setup +16.0 ps; IR VDD 1.276% VSS 1.568%; 173.05 mW; own checks pass except flat timing: func setup -8.9 ps at slow on five scan inputs into the tiles (+34.8 ps on the top's view); flat skew 90.0 ps set by two strip spare flops; combined drop 17.10 mV"

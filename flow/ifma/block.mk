@@ -99,13 +99,14 @@ check-floorplan-ifma: place-ifma
 	$(call top_openroad,flow/ifma/check_floorplan.tcl,check_floorplan)
 
 # Routed picture with the spare groups highlighted, also in 64 colours for the run records
-# (xvfb-run, ImageMagick)
+# (xvfb-run, ImageMagick). It is written apart from the final stage's route.png, which the
+# README shows.
 picture-route-ifma: final-ifma
-	rm -f $(top_build)/reports/route.png
-	BLOCK=ifma DATABASE=6_final.odb PICTURE=route.png PICTURE_GROUPS='spare*' xvfb-run -a $(OPENROAD) -exit -no_init \
+	rm -f $(top_build)/reports/route_spares.png
+	BLOCK=ifma DATABASE=6_final.odb PICTURE=route_spares.png PICTURE_GROUPS='spare*' xvfb-run -a $(OPENROAD) -exit -no_init \
 	  flow/lib/picture.tcl 2>&1 | tee $(top_build)/logs/picture_route.log
-	test -s $(top_build)/reports/route.png
-	convert $(top_build)/reports/route.png -colors 64 PNG8:$(top_build)/reports/route_small.png
+	test -s $(top_build)/reports/route_spares.png
+	convert $(top_build)/reports/route_spares.png -colors 64 PNG8:$(top_build)/reports/route_spares_small.png
 
 clean-ifma:
 	rm -rf $(top_build)

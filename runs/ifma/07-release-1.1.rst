@@ -95,7 +95,8 @@ every check that reads the netlist stopped in Yosys::
 
 Each tap and delay buffer had the name of the net it drives, so the netlist held
 a cell and a wire of one name, and the SPEF's name map listed each name twice.
-The buffers now take names of their own (ba3f788).
+The buffers now take names of their own (ba3f788). Lane-16 rebuilt the tile
+with this fix from the clock tree stage and was stopped in detailed routing.
 
 **Spare flops chained across the die (top).** The spare flops behind each tap of
 the top formed a scan group of their own, and the groups were chained west to
@@ -117,6 +118,9 @@ Each spare flop now follows its nearest register in the chain (0de0696). A
 strip's spare flop still has no register within 80 um, so its two hops reach
 across a tile to the spine (or, for ``spare26_flop``, to the west strip), but
 each runs straight along the vertical M7 and no hop joins two strips.
+A release build of fd9a91a (lane-17) was stopped by hand in the tile's routing
+once this was seen, and the release build was started again from an empty
+folder at 0de0696.
 
 Tile mutant
 -----------
@@ -134,47 +138,117 @@ runs; ``make test-multiplier-hold-selftest`` patches line 36 and fails 10 of the
 Results
 -------
 
-The release build has not yet reached a verdict at either level: lane-16
-(ba3f788), the tile again from the clock tree stage in lane-15's folder, was
-still running at the stop, and the top of release 1.1 has been built only as
-far as the clock tree. The table compares release 1.0 with the routed tile of
-lane-15, whose sign-off judged everything but the netlist checks, power and IR,
-and with the top's clock-tree stage on the development build (the top on the
-tile views of release 1.0, with the taps of 95f5f0d). Lane-15's timing read the
-52 nets of the spare taps with partial parasitics, so its figures at the spare
-flops are estimates. Cell counts leave out fill, decap and taps; hold buffers are
-the cells named ``hold*``.
+The release build was made in a clean checkout of 0de0696 beside the locked
+limits, with an empty build folder, by ``make -j2 signoff SIGNOFF_JOBS=6`` on 15
+cores (runs lane-18 and top-14). Both levels passed sign-off, and every own
+check passed except flat timing, so the make exited 2 after 248 minutes (the
+tile's stages shared the cores with a development run of the top for the first
+two hours)::
+
+    SIGNOFF PASS ifma_lane: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS ifma: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+    FIGURE flat_worst_slack_ps -8.9
+    FAIL setup func slow WNS -8.9 TNS -25.2 ps
+    FIGURE flat_skew_ps 90.0
+    FIGURE ir_drop_pct 2.714
+    FIGURE spare_distance_um 16.848
+
+``make handoff`` and ``make check-handoff`` then ran on the same databases, and
+``make ir-maps`` made the maps and the worst-drop table in ``runs/ir/`` from the
+build's solves. Release 1.1 is therefore not released: the flat timing miss
+below is open.
+
+**Flat setup on the scan inputs into the tiles.** Five paths from a top
+``scan_in`` port to the first flop of a tile chain miss in the functional mode
+at the slow corner, the worst by 8.9 ps (release 1.0: +4.9 ps on the same kind of
+path)::
+
+                   514.2  514.2   clock network delay (propagated)
+                   450.0  964.2 v input external delay
+      37.4  127.4   46.2 1011.7 v input1395/Y (BUFx3_ASAP7_75t_L)
+       1.7   20.7  103.2 1114.9 v wire2498/Y (BUFx2_ASAP7_75t_L)
+       0.6   10.8   32.3 1147.2 v u_lane3/hold2396/Y (BUFx2_ASAP7_75t_R)
+       ...
+                         1267.3   data arrival time
+                   466.5 1299.5   clock network delay (propagated)
+                         -8.9   slack (VIOLATED)
+
+The top's own timing of the same path, on the tile's view and the flow's
+extraction, reads +34.8 ps: the input delay counts from 483.3 ps there and from
+514.2 ps in the flat session, and the view's setup time stands for the tile's
+input buffer and four hold buffers. The top's repair therefore saw no reason to
+drive this wire harder, and left a BUFx3 at the port and a BUFx2 on the wire,
+where release 1.0's worst such path had a BUFx6f and two BUFx12f (139 ps from
+the port to the tile's pin, against 151 ps here). Design review L4 measured a gap of 28.7 ps between the view
+and flat timing on these paths, and the flow keeps 25 ps more setup at the
+tiles' clock pins from routing on; here the gap is 43.7 ps. The fix is to drive
+the scan inputs into the tiles as the scan outputs are driven (a BUFx12f at the
+port and strong wire buffers), and to find why the flat session's input
+reference lies 31 ps later than the top's. Neither has been built.
+
+**Spare flops and the top's skew.** Sign-off's skew figure at the top rose from
+36.0 to 86.8 ps, and flat skew from 73.4 to 90.0 ps (limit 100). Both ends are
+spare flops in the strips: ``spare33_flop`` arrives at 453.6 ps and
+``spare30_flop`` at 543.6 ps (late, slow corner), against 470.5 to 501.4 ps for
+the top's registers. At the tree stage they lay within about 15 ps of the mean.
+Their taps run some 80 um from the spine, and the routed wires differ from the
+placement estimate that the delay buffers were chosen by. Every check that
+reads them passes (hold at ``spare35_flop/SI`` is +25.6 ps at the slow corner),
+but the balance of the strips' spare taps should be checked on the extracted
+wires in the routing stage.
+
+The table compares release 1.0 (lane-13 and top-13) with this build. Cell counts
+leave out fill, decap and taps, and hold buffers are the cells named ``hold*``.
+The top's utilization is its cell area over the core less the tiles, by one
+script for both releases (the tile's floorplan check, which counts taps, gives
+the tile's figures).
 
 ==========================================  ===================  ===================
-figure                                      release 1.0          release 1.1 so far
+figure                                      release 1.0          release 1.1 build
 ==========================================  ===================  ===================
-tile cells at global placement / routed     17,274 / 19,325      17,450 / 19,550
+tile cells at global placement / routed     17,274 / 19,325      17,450 / 19,572
 tile spare cells (groups)                   0                    176 (16)
 tile clock buffers of the spare taps        0                    53
 tile utilization at global placement        52.00%               52.36%
 tile utilization routed (sign-off)          55.95%               56.38%
-tile hold buffers, routed                   857                  904
-tile setup WNS, SS, func / shift            +18.6 / +6,605 ps    +12.3 / +6,595 ps
-tile hold WNS, FF, both modes               +2.6 ps              +8.7 ps
-tile clock-pin slew, TT                     48.1 ps              46.1 ps
-tile clock skew / port skew, SS             58.3 / 26.0 ps       62.6 / 19.2 ps
-tile routing, DRC, LVS                      pass                 pass
-tile power, IR VDD / VSS                    18.07 mW, 0.475 /    not judged (the
-                                            0.501%               netlist read failed)
-largest distance to a spare group, tile     no spares            16.96 um (limit 20)
-top clock skew at the tree stage, SS        32.9 ps              37.2 ps
-top hold buffers at the tree stage          869 + 23             901 + 26
-top spare flops' arrival, SS                no spares            456.6 to 480.1 ps
-                                                                 (mean 469.0)
-largest distance to a spare register, top   no spares            16.58 um at
-                                                                 placement (limit 20)
+tile hold buffers, routed                   857                  932
+tile setup WNS, SS, func / shift            +18.6 / +6,605 ps    +16.5 / +6,611 ps
+tile hold WNS, FF / SS, both modes          +2.6 / +11.2 ps      +4.6 / +20.9 ps
+tile clock-pin slew, TT                     48.1 ps              45.8 ps
+tile clock skew / port skew, SS             58.3 / 26.0 ps       52.6 / 17.5 ps
+tile power                                  18.07 mW             18.33 mW
+tile IR VDD / VSS                           0.475 / 0.501%       0.489 / 0.486%
+largest distance to a spare group, tile     no spares            16.85 um (limit 20)
+top cells at global placement / routed      12,075 / 20,639      12,493 / 21,084
+top spare cells (groups)                    0                    418 (38)
+top clock buffers of the spare taps         0                    198
+top utilization at global placement /       11.73 / 16.02%       11.98 / 16.38%
+routed
+top hold buffers, routed                    2,628                2,379
+top setup WNS, SS, reg / output / shift     +20.1 / +8.8 /       +16.0 / +12.7 /
+                                            +6,556 ps            +6,553 ps
+top hold WNS, FF / SS, both modes           +3.4 / +11.5 ps      +8.1 / +25.6 ps
+top clock-pin slew, TT                      27.4 ps              26.4 ps
+top clock skew / port skew (sign-off)       36.0 / 19.8 ps       86.8 / 16.5 ps
+top cell area                               3,063.9 um2          3,131.8 um2
+top power, eight tiles included             170.15 mW            173.05 mW
+top IR VDD / VSS                            1.331 / 1.575%       1.276 / 1.568%
+combined drop at 1.25 times, VSS            17.05 mV (2.71% of   17.10 mV (2.71% of
+                                            0.63 V)              0.63 V)
+largest distance to a spare group, top      no spares            16.58 um (limit 20)
+flat setup / hold, func                     +4.9 / +8.0 ps       -8.9 / +4.6 ps
+flat skew                                   73.4 ps              90.0 ps
+routing, DRC, LVS, both levels              pass                 pass
+scan shift, every chain                     pass                 pass, spare flops
+                                                                 included
 ==========================================  ===================  ===================
 
-Not yet measured for release 1.1: the top's sign-off, flat timing and flat skew,
-the IR drop of both levels and the combined drop, power, the scan shift
-simulation with the spare flops on the chains, the hand-off with its spare lists
-and ``make check-handoff``, and the IR maps. The tile's structure, equivalence
-and RTL checks passed with the spares in on the clock-tree database of the
-development build twice: with the spare flops on the builder's tree, and with
-them hung on taps whose buffers are named apart from their nets (ba3f788), where
-placement, crossings and the gate-level simulation (22 of 22 runs) passed too. The placement check also passed on lane-15.
+The spares cost the tile 2.1 ps of setup at the slow corner and 75 hold
+buffers (the spare flops' scan hops and taps). The top has 249 fewer hold
+buffers than in release 1.0; the cause was not looked into. The spare distance check, the scan
+shift simulation with the spare flops on the chains, the hand-off with its spare
+lists and the IR maps were all run on this build.
+
+The sign-off lines of both levels are in ``runs/ifma_lane/lane-18-signoff.txt``
+and ``runs/ifma/top-14-signoff.txt``, and the own checks' reports in
+``runs/ifma/top-14-checks.txt``.

@@ -13,23 +13,28 @@ registers.
 
 ## State
 
-Release 1.0 signs off at both levels. Release 1.1, which adds spare cells for
-metal-only fixes and the monitor keep-out notes for chip integration, has no
-sign-off verdict yet: see "Releases" below for what each holds.
+Release 1.0 signs off at both levels and is the release to take. Release 1.1,
+which adds spare cells for metal-only fixes and the monitor keep-out notes for
+chip integration, was built clean at commit 0de0696 (runs lane-18 and top-14):
+both levels give SIGNOFF PASS, but the project's flat timing check misses by
+8.9 ps of setup on five scan inputs into the tiles, so 1.1 is not released.
 
 | level | verdict | run |
 |---|---|---|
-| `ifma_lane` | SIGNOFF PASS, 27 checks (release 1.0) | lane-13; for release 1.1, lane-15 passed 19 checks and failed every check that reads the netlist on a naming fault, fixed in ba3f788; its rebuild (lane-16) was stopped in routing |
-| `ifma` | SIGNOFF PASS, 29 checks (release 1.0) | top-13; for release 1.1 the top has been built to the clock tree only |
+| `ifma_lane` | SIGNOFF PASS, 27 checks | release 1.0: lane-13; release 1.1 build: lane-18 (0de0696) |
+| `ifma` | SIGNOFF PASS, 29 checks | release 1.0: top-13 (284d8a5); release 1.1 build: top-14 (0de0696), on lane-18's views |
 
-`signoff/pending` is empty.
+Open in release 1.1: flat timing, functional mode, slow corner, -8.9 ps setup
+(TNS -25.2 ps) from `scan_in[12]` to `u_lane3/input_multiplier[39]` and four
+like paths, which the top's own view reads at +34.8 ps. The cause and the
+intended fix are in `runs/ifma/07-release-1.1.rst`. `signoff/pending` is empty.
 
 ## Releases
 
 | release | commit | runs | build | result |
 |---|---|---|---|---|
 | 1.0 | 8fbab4a (design 284d8a5) | lane-13, top-13 | a clean checkout beside the locked limits, with an empty build folder: `make -j2 signoff SIGNOFF_JOBS=6` exited 0 after 150 minutes on 15 cores | SIGNOFF PASS at both levels (tile 27 checks, top 29); every own check passes: SLVT 0.00%, reset, scan shift through every chain, flat timing +4.9 ps setup and +8.0 ps hold, flat skew 73.4 ps, combined drop 17.05 mV (2.71% of 0.63 V); `make handoff` and `make check-handoff` pass |
-| 1.1 (not released) | design b19e5cb | lane-14, lane-15, lane-16 | clean checkouts beside the locked limits, each run from an empty build folder except that lane-15 and lane-16 ran on from the clock tree stage in lane-15's folder | no verdict yet: lane-14 missed the tile's clock-pin slew (63.9 ps against 60 at a spare flop), lane-15 passed clocks, slack, routing, DRC and LVS and stopped on a naming fault in every netlist check; the largest distance to a spare group is 16.96 um in the tile and 16.58 um from a top register at placement |
+| 1.1 (not released) | design 0de0696 | lane-18, top-14 (and the stopped attempts lane-14 to lane-17) | a clean checkout beside the locked limits, with an empty build folder: `make -j2 signoff SIGNOFF_JOBS=6` exited 2 after 248 minutes on 15 cores | SIGNOFF PASS at both levels (tile 27 checks, top 29); own checks pass but one: SLVT 0.00%, reset, scan shift through every chain with the spare flops, flat skew 90.0 ps, combined drop 17.10 mV (2.71% of 0.63 V), largest distance to a spare group 16.85 um in the tile and 16.58 um from a top register; flat timing FAIL, func setup -8.9 ps at slow (hold +4.6 ps at fast); `make handoff` and `make check-handoff` pass on its databases |
 
 Release 1.1 keeps the function, RTL, clocks, ports, outlines, budgets and
 limits of 1.0 and adds:
@@ -37,9 +42,9 @@ limits of 1.0 and adds:
 * spare groups at both levels (NAND2, NOR2, two inverters, buffer, AOI22,
   OAI22, XOR2 and an SDFH scan flop, RVT, held by a tie-high and a tie-low
   cell): 16 in the tile and 38 at the top, placed at the end of global
-  placement. The spare flops are on the scan chains and on the finished clock
-  tree. `make check-spares` measures the largest distance to a group and the
-  hand-off lists every spare;
+  placement. The spare flops are on the scan chains, each after its nearest
+  register, and on the finished clock tree. `make check-spares` measures the
+  largest distance to a group and the hand-off lists every spare;
 * the monitor keep-out boxes in the top's coordinates, with what lies over each
   layer by layer, and a section on metal-only fixes, in the integration notes;
 * a bench probe that the gated multiplier registers hold while their element is
@@ -47,51 +52,50 @@ limits of 1.0 and adds:
   "multiplier_enable stuck at 1" that sign-off's mutant run leaves standing,
   since its bench may not reach inside the design.
 
-What release 1.1 still needs: lane-16 and the top on its views, sign-off of
-both, the own checks (flat timing and skew, the scan shift with the spare flops,
-the combined drop), the hand-off with its spare lists, the IR maps and the
-keep-out table from the new databases. The run records are
-`runs/ifma/05-closure.rst` (top-11, the first release build attempt),
-`runs/ifma/06-release-2.rst` (top-12 and top-13, release 1.0) and
-`runs/ifma/07-release-1.1.rst` (release 1.1).
+The run records are `runs/ifma/05-closure.rst` (top-11, the first release build
+attempt), `runs/ifma/06-release-2.rst` (top-12 and top-13, release 1.0) and
+`runs/ifma/07-release-1.1.rst` (release 1.1, with the faults that the release
+1.1 build attempts found and a table against 1.0).
 
 ## Targets and results
 
-Figures come from release 1.0: the run top-13 (284d8a5) and the tile database of
-lane-13 (decd76b, signed off again at 284d8a5 with the same figures) unless
-stated. The figures of release 1.1 are in `runs/ifma/07-release-1.1.rst`.
+Figures come from the clean release 1.1 build at 0de0696 (runs lane-18 and
+top-14) unless stated. Release 1.0's figures are in
+`runs/ifma/06-release-2.rst`, and both releases side by side in
+`runs/ifma/07-release-1.1.rst`.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| Throughput, power-virus run | 1 op per cycle | 1.000 | top-13 bench |
-| Latency, operand port to result port | at most 11 cycles | 7 cycles, every op not held | same |
-| Setup WNS / TNS, tile | 0 | +18.6 / 0 ps at SS, both modes | lane-13 |
-| Hold WNS, tile | 0 | +2.6 ps at FF | lane-13 |
-| Setup, top, reg to reg and inputs | 0 | +20.1 ps at SS | top-13 |
-| Output setup, top | 0 | +8.8 ps at SS (`u_lane4/scan_out[2]`, functional mode) | top-13 |
-| Hold WNS, top | 0 | +3.4 ps at FF, +11.5 ps at SS, both modes | top-13 |
-| Clock-pin slew at TT | 60 ps | tile 48.1 ps, top 27.4 ps | lane-13, top-13 |
-| Port-register skew | 41.65 ps | tile 26.0 ps, top 19.6 ps | lane-13, top-13 |
-| Slew and capacitance | 320 ps; 80 ps into a tile | pass at both levels (top worst 312 ps) | lane-13, top-13 |
-| Static IR drop at 1.0 times power, tile | 0.6% per rail | VDD 0.475%, VSS 0.501% | lane-13 |
-| Static IR drop at 1.0 times power, top | 1.8% per rail | VDD 1.331% (9.32 mV), VSS 1.575% (11.0 mV) | top-13 |
-| Static IR drop at 1.25 times power, levels added | 3% per rail, of 0.7 V and of 0.63 V | 17.05 mV on VSS at u_lane0: 2.44% of 0.7 V, 2.71% of 0.63 V | own check on top-13 and lane-13 |
-| Flat skew, top and tiles | 100 ps | 73.4 ps, slow corner, late side | own check on top-13 and lane-13 |
-| Flat timing, both netlists | 0 | func setup +4.9 ps at slow, hold +8.0 ps at fast; shift passes | own check on top-13 and lane-13 |
-| Power, power-virus window, TT | recorded | tile 18.07 mW; top with eight tiles 170.1 mW | lane-13, top-13 |
-| DRC, LVS, router violations | none | pass, pass, 0 at both levels (top: 0 judged markers in the 144 of 720 windows that sign-off draws; 186,740 markers of stock-class rules not judged) | lane-13, top-13 |
-| Hold buffers, routed | as few as the chains allow | tile 857 (2,824 in lane-11); top 2,629 (5,027 in top-09) | lane-13, top-13 |
-| Utilization | 52% within one point at global placement | tile 52.00% (56.0% routed) | lane-13 |
-| Tile cells (planned 28,000) | at most 56,000 | 17,275 at `FWD_DEPTH` 12 | lane-13 |
-| Top's own cells (planned 15,000) | at most 30,000 | 12,076 synthesized | top-13 |
-| SLVT share per level | at most 28% | 0.00% at both levels | own check on lane-13 and top-13 |
-| Mutants, coverage | 85% and 70%, 90% | top 100% and 95%, lines and branches 100% | top-13, CI |
+| Throughput, power-virus run | 1 op per cycle | 1.000 | top-14 bench |
+| Latency, operand port to result port | at most 11 cycles | 7 cycles, every op not held | top-13 bench (the RTL is unchanged since) |
+| Setup WNS / TNS, tile | 0 | +16.5 / 0 ps at SS, both modes | lane-18 |
+| Hold WNS, tile | 0 | +4.6 ps at FF | lane-18 |
+| Setup, top, reg to reg and inputs | 0 | +16.0 ps at SS | top-14 |
+| Output setup, top | 0 | +12.7 ps at SS (`u_lane1/result_data[0]` to `result_data[64]`, functional mode) | top-14 |
+| Hold WNS, top | 0 | +8.1 ps at FF, +25.6 ps at SS, both modes | top-14 |
+| Clock-pin slew at TT | 60 ps | tile 45.8 ps, top 26.4 ps | lane-18, top-14 |
+| Port-register skew | 41.65 ps | tile 17.5 ps, top 16.5 ps | lane-18, top-14 |
+| Slew and capacitance | 320 ps; 80 ps into a tile | pass at both levels (top worst 302.5 ps) | lane-18, top-14 |
+| Static IR drop at 1.0 times power, tile | 0.6% per rail | VDD 0.489%, VSS 0.486% | lane-18 |
+| Static IR drop at 1.0 times power, top | 1.8% per rail | VDD 1.276% (8.93 mV), VSS 1.568% (10.97 mV) | top-14 |
+| Static IR drop at 1.25 times power, levels added | 3% per rail, of 0.7 V and of 0.63 V | 17.10 mV on VSS at u_lane0: 2.44% of 0.7 V, 2.71% of 0.63 V | own check on top-14 and lane-18 |
+| Flat skew, top and tiles | 100 ps | 90.0 ps, slow corner, late side (both ends are spare flops in the strips) | own check on top-14 and lane-18 |
+| Flat timing, both netlists | 0 | **miss**: func setup -8.9 ps at slow (TNS -25.2 ps, five scan inputs into the tiles), hold +4.6 ps at fast; shift passes | own check on top-14 and lane-18 |
+| Power, power-virus window, TT | recorded | tile 18.33 mW; top with eight tiles 173.05 mW | lane-18, top-14 |
+| DRC, LVS, router violations | none | pass, pass, 0 at both levels (top: 0 judged markers in the 144 of 720 windows that sign-off draws; 187,327 markers of stock-class rules not judged) | lane-18, top-14 |
+| Hold buffers, routed | as few as the chains allow | tile 932 (857 in release 1.0); top 2,379 (2,628) | lane-18, top-14 |
+| Utilization | 52% within one point at global placement | tile 52.36% with the spares (56.4% routed) | lane-18 |
+| Tile cells (planned 28,000) | at most 56,000 | 17,275 synthesized at `FWD_DEPTH` 12, 19,572 placed | lane-18 |
+| Top's own cells (planned 15,000) | at most 30,000 | 12,076 synthesized, 21,084 placed | top-14 |
+| Spare groups, largest distance | 20 um from any cell (tile), from any register (top) | tile 16.85 um, top 16.58 um | own check on lane-18 and top-14 |
+| SLVT share per level | at most 28% | 0.00% at both levels | own check on lane-18 and top-14 |
+| Mutants, coverage | 85% and 70%, 90% | top 100% and 95%, lines and branches 100% | top-14, CI |
 
 Each run is listed in `runs/runs.csv` with its commit, and the runs that decided
 something have a short record under `runs/`. `runs/signoff.csv` holds the figures
 that sign-off recorded at each level in the release run. The drop maps of both levels
 and the worst drop per rail, with the worst clock buffer on its own line, are in
-`runs/ir/`, made by `make ir-maps` from the grid solves of lane-13 and top-13.
+`runs/ir/`, made by `make ir-maps` from the grid solves of lane-18 and top-14.
 
 ## RTL freeze
 
@@ -124,14 +128,14 @@ Nothing else is fetched.
     make check-floorplan-ifma_lane check-floorplan-ifma
     make -j2 signoff           # both levels to GDS, sign-off and the own checks (hours)
     make checks                # own checks: SLVT, reset and scan simulations, flat timing, skew, IR
-    make ir-maps IR_TILE_RUN=lane-13 IR_TILE_COMMIT=decd76b IR_TOP_RUN=top-13 IR_TOP_COMMIT=284d8a5
+    make ir-maps IR_TILE_RUN=lane-18 IR_TILE_COMMIT=0de0696 IR_TOP_RUN=top-14 IR_TOP_COMMIT=0de0696
                                # drop maps and the worst-drop table under runs/ir/, from sign-off's solves
     make handoff               # views for chip integration under build/handoff/, after make signoff
     make test-op-count         # OP_COUNT read back over 2^21 results (about 20 s, also in make ci)
     make test-multiplier-hold  # the bench with the multiplier-hold probe (about 4 min, also in make ci)
     make check-spares          # largest distance to a spare group at both levels (also in make checks)
     make picture-route-ifma_lane picture-route-ifma
-                               # routed pictures with the spare groups highlighted
+                               # routed pictures with the spare groups highlighted (top: route_spares.png)
 
 `make ci` checks the reference model against plain integer products, runs the
 four-state reset simulation, the two long bench runs and their self-tests on
