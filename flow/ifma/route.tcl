@@ -22,6 +22,7 @@ set_dont_use $dont_use
 set_clock_uncertainty -setup [expr {25 + 25}] $tile_clock_pins
 set_clock_uncertainty -hold [expr {8 + 16}] $tile_clock_pins
 set block [ord::get_db_block]
+source flow/ifma/flat_reference.tcl
 
 # Nets named as instances
 # The clock trunk's nets carry their driver's name, and a SPEF reader takes such a net's
@@ -69,6 +70,41 @@ foreach bterm [$block getBTerms] {
   }
 }
 utl::info FLW 63 "$port_buffers scan output port buffers sized to BUFx12f"
+
+# Buffers at the scan inputs into the tiles
+# A scan input into a tile's chain runs from its port at the north or south edge to the
+# tile's pin at the spine. In top-14 repair left a BUFx3 at scan_in[12]'s port and a BUFx2 on
+# its wire, 151 ps from the port to u_lane3's pin, and flat timing missed by 8.9 ps there.
+# The scan inputs that reach a tile through buffers alone take BUFx12f at the port, as the
+# scan outputs do.
+proc reaches_tile {net depth} {
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set instance [$iterm getInst]
+    set master [[$instance getMaster] getName]
+    if {$master eq $::tile} {
+      return 1
+    }
+    if {$depth < 4 && [string match BUF* $master]
+        && [reaches_tile [[$instance findITerm Y] getNet] [expr {$depth + 1}]]} {
+      return 1
+    }
+  }
+  return 0
+}
+set port_buffers 0
+foreach bterm [$block getBTerms] {
+  if {![string match scan_in* [$bterm getName]]} continue
+  foreach iterm [[$bterm getNet] getITerms] {
+    set buffer [$iterm getInst]
+    if {[$iterm isInputSignal] && [string match BUF* [[$buffer getMaster] getName]]
+        && [reaches_tile [[$buffer findITerm Y] getNet] 0]} {
+      replace_cell [get_cells [$buffer getName]] BUFx12f$cell_suffix
+      incr port_buffers
+    }
+  }
+}
+utl::info FLW 64 "$port_buffers scan input port buffers into the tiles sized to BUFx12f"
 detailed_placement -max_displacement {60 60}
 check_placement -verbose
 global_connect
@@ -129,6 +165,7 @@ save_design 5_route.odb
 source flow/ifma/extraction.tcl
 estimate_parasitics -placement
 read_extraction 5_route
+time_scan_inputs_flat
 report_corner_timing $build_dir/reports/route_timing.txt
 report_top_clock $build_dir/reports/route_clock.txt
 
