@@ -19,13 +19,15 @@ for {set round 1} {$round <= 2} {incr round} {
   foreach instance [$block getInsts] {
     dict set before [$instance getName] [[$instance getMaster] getName]
   }
-  if {[catch {global_route -start_incremental} message]} {
+  # Resistance-aware routing is named in each call, as in the routing stage; a call without
+  # it clears it, and the nets that the ECO changed went on M2 to M4.
+  if {[catch {global_route -start_incremental -resistance_aware} message]} {
     utl::warn FLW 52 "ECO round $round stopped, the incremental router refused: $message"
     break
   }
   set moved [align_port_registers clk 25.0 40]
   if {$setup >= 0 && $hold >= 0 && $slews == 0 && ![llength $moved]} {
-    global_route -end_incremental
+    global_route -end_incremental -resistance_aware
     break
   }
 
@@ -74,12 +76,16 @@ for {set round 1} {$round <= 2} {incr round} {
     }
   }
   utl::info FLW 50 "ECO round $round: [llength $changed] cells added or resized, [dict size $nets] nets routed again."
-  global_route -end_incremental -congestion_report_file $build_dir/reports/congestion_eco$round.rpt
+  global_route -end_incremental -resistance_aware \
+    -congestion_report_file $build_dir/reports/congestion_eco$round.rpt
   set_thread_count $routing_threads
   detailed_route -output_drc $build_dir/reports/eco_route_drc$round.rpt -verbose 1
   set_thread_count $threads
   save_design 5_1_eco.odb
   read_extraction 5_1_eco
+  # The ECO moves port registers and adds cells on the clock's leaves, so the flat mean is
+  # measured again (top-14's tree, development route: 25.4 ps before the ECO, 32.8 after).
+  time_scan_inputs_flat
   report_corner_timing $build_dir/reports/eco_round${round}_timing.txt
 }
 save_design 5_1_eco.odb

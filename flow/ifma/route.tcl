@@ -141,9 +141,15 @@ set routed_setup_margin [expr {$setup_margin + 20}]
 repair_design -slew_margin 30 -cap_margin 20
 repair_timing -setup -repair_tns 100 -setup_margin $routed_setup_margin
 repair_timing -hold -hold_margin $hold_margin -setup_margin $routed_setup_margin -max_buffer_percent 100
-global_route -start_incremental
+# Each global_route call sets resistance-aware routing anew and clears it unless it is
+# named, so the incremental calls name it too. Without it, the top-14 tree's development
+# route sent the repaired scan inputs' nets through the gap between two tile columns on M2
+# to M4 (net2457 to u_lane0: 84 um on M3, 4.8 kohm, 58 ps of wire) instead of over the
+# tiles on M7.
+global_route -start_incremental -resistance_aware
 detailed_placement -max_displacement {60 60}
-global_route -end_incremental -congestion_report_file $build_dir/reports/congestion_repaired.rpt
+global_route -end_incremental -resistance_aware \
+  -congestion_report_file $build_dir/reports/congestion_repaired.rpt
 check_placement -verbose
 global_connect
 estimate_parasitics -global_routing
