@@ -19,21 +19,32 @@ for {set round 1} {$round <= 2} {incr round} {
   foreach instance [$block getInsts] {
     dict set before [$instance getName] [[$instance getMaster] getName]
   }
-  # Resistance-aware routing is named in each call, as in the routing stage; a call without
-  # it clears it, and the nets that the ECO changed went on M2 to M4.
-  if {[catch {global_route -start_incremental -resistance_aware} message]} {
+  # The routing stage names resistance-aware routing in its incremental calls, but here the
+  # router stopped with signal 11 in -end_incremental when it was named (release build of
+  # 15eea4a, round 1), so the ECO's incremental routes are plain.
+  if {[catch {global_route -start_incremental} message]} {
     utl::warn FLW 52 "ECO round $round stopped, the incremental router refused: $message"
     break
   }
   set moved [align_port_registers clk 25.0 40]
   if {$setup >= 0 && $hold >= 0 && $slews == 0 && ![llength $moved]} {
-    global_route -end_incremental -resistance_aware
+    global_route -end_incremental
     break
   }
 
   # Repair
+  # The scan inputs into the tiles stay as the routing stage left them through slew and
+  # setup repair: their paths are bound by their wires, and on the development route of
+  # top-14's tree the ECO's buffers and plain incremental routes took their worst from -0.1
+  # to -20.2 ps against the flat mean (a BUFx10 beside the port's BUFx12f, and new wires on
+  # M2 to M4 of 4.5 kohm). Hold repair may still reach them.
+  lassign [scan_input_paths] held_nets held_buffers
+  set_dont_touch $held_nets
+  set_dont_touch $held_buffers
   repair_design -slew_margin 10 -cap_margin 10
   repair_timing -setup -repair_tns 100 -setup_margin $eco_setup_margin
+  unset_dont_touch $held_nets
+  unset_dont_touch $held_buffers
   repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $eco_setup_margin \
     -max_buffer_percent 100
 
@@ -76,7 +87,7 @@ for {set round 1} {$round <= 2} {incr round} {
     }
   }
   utl::info FLW 50 "ECO round $round: [llength $changed] cells added or resized, [dict size $nets] nets routed again."
-  global_route -end_incremental -resistance_aware \
+  global_route -end_incremental \
     -congestion_report_file $build_dir/reports/congestion_eco$round.rpt
   set_thread_count $routing_threads
   detailed_route -output_drc $build_dir/reports/eco_route_drc$round.rpt -verbose 1

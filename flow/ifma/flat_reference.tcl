@@ -81,3 +81,54 @@ proc time_scan_inputs_flat {} {
     [slow_arrival $reference] $offset]
   return $offset
 }
+
+# Buffers that drive the tiles' scan input pins
+proc tile_scan_input_drivers {} {
+  set drivers {}
+  foreach instance [[ord::get_db_block] getInsts] {
+    if {[[$instance getMaster] getName] ne $::tile} continue
+    foreach iterm [$instance getITerms] {
+      if {![string match scan_in* [[$iterm getMTerm] getName]]} continue
+      set net [$iterm getNet]
+      if {$net eq "NULL"} continue
+      set driver [$net getFirstOutput]
+      if {$driver ne "NULL" && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
+        lappend drivers [$driver getInst]
+      }
+    }
+  }
+  return $drivers
+}
+
+# Nets and buffers from each scan input port to its tile pin, as STA objects
+proc scan_input_paths {} {
+  set nets {}
+  set buffers {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    if {![string match scan_in* [$bterm getName]]} continue
+    set path_nets [list [$bterm getNet]]
+    set path_buffers {}
+    set reaches 0
+    for {set i 0} {$i < [llength $path_nets] && $i < 8} {incr i} {
+      foreach iterm [[lindex $path_nets $i] getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set instance [$iterm getInst]
+        set master [[$instance getMaster] getName]
+        if {$master eq $::tile} {
+          set reaches 1
+        } elseif {[string match BUF* $master]} {
+          lappend path_buffers $instance
+          lappend path_nets [[$instance findITerm Y] getNet]
+        }
+      }
+    }
+    if {$reaches} {
+      lappend nets {*}$path_nets
+      lappend buffers {*}$path_buffers
+    }
+  }
+  # The nets are taken through the buffers' pins, since a port's net name holds brackets.
+  set cells [lmap buffer [lsort -unique $buffers] {get_cells [$buffer getName]}]
+  set pins [get_pins -of_objects $cells -filter "lib_pin_name == A || lib_pin_name == Y"]
+  return [list [get_nets -of_objects $pins] $cells]
+}

@@ -147,6 +147,21 @@ repair_timing -hold -hold_margin $hold_margin -setup_margin $routed_setup_margin
 # to M4 (net2457 to u_lane0: 84 um on M3, 4.8 kohm, 58 ps of wire) instead of over the
 # tiles on M7.
 global_route -start_incremental -resistance_aware
+
+# Drivers of the tiles' scan inputs
+# The tile's view gives a scan input only its pin's capacitance, but flat timing loads the
+# driver with the tile's own wire to its first buffer too. In the first route of the release
+# build of 15eea4a, a BUFx3 that drove u_lane4/scan_in[2] took 46.8 ps in the top's view and
+# 86.6 ps flat, where flat setup had 6.5 ps in hand. The last buffer ahead of each tile's
+# scan input is a BUFx12f.
+set sized 0
+foreach driver [tile_scan_input_drivers] {
+  if {[[$driver getMaster] getName] ne "BUFx12f$cell_suffix"} {
+    replace_cell [get_cells [$driver getName]] BUFx12f$cell_suffix
+    incr sized
+  }
+}
+utl::info FLW 65 "$sized drivers of the tiles' scan inputs sized to BUFx12f"
 detailed_placement -max_displacement {60 60}
 global_route -end_incremental -resistance_aware \
   -congestion_report_file $build_dir/reports/congestion_repaired.rpt
