@@ -316,3 +316,34 @@ fix changed the plan and is now part of the specification.
        tile straight on M7.
      - The top's routing stage, the scan shift simulation of every chain, and
        sign-off hold in both modes
+   * - L8
+     - Flat timing of the first complete 1.1 build (top-14) missed setup by
+       8.9 ps on five scan inputs into the tiles, which sign-off's top session
+       passed by up to 34.8 ps. Sign-off counts the input budget from the mean
+       clock arrival over the top's registers, the tiles being macros; flat
+       timing counts it over every register, and that reference lay 30.9 ps
+       later. Repair had left a BUFx3 at the port and a BUFx2 on the wire, and
+       the view hid the tile's own wire behind its pin from the last buffer.
+       The ECO's incremental routes, which clear resistance-aware routing unless
+       it is named, ran repaired nets on M2 and M3 in the gaps between tile
+       columns.
+     - Moderate
+     - BUFx12f at each such port and as the last buffer ahead of each tile's
+       scan input; the flow times the scan inputs against the mean over every
+       register, measured after extraction; the routing stage names
+       resistance-aware routing in every call; the ECO holds these paths
+       through slew and setup repair.
+     - The flat timing check on the release build, and the routing stage's
+       ``FLW-0094`` line
+   * - L9
+     - The delay buffers of the top's spare-flop taps are chosen on the
+       placement estimate at the clock stage, where the flops lie within about
+       15 ps of the mean, but the strips' taps run some 80 um and their routed
+       wires differ. In top-14 the strip flops arrived from 453.6 to 543.6 ps
+       (late, slow corner) and flat skew read 90.0 ps; in top-15, with the same
+       tree and other routes, ``spare33_flop`` arrived at 437.4 ps and flat
+       skew read 108.5 ps against 100 ps.
+     - Serious
+     - None built yet. The strips' taps are to be balanced again on the
+       extracted wires in the routing stage, before the ECO.
+     - The flat skew check

@@ -821,14 +821,16 @@ Open items
 Release 1.0 passes sign-off at both levels (lane-13 and top-13, commit 284d8a5),
 and the project's own checks pass on the same build. It holds no spares.
 
-Release 1.1 adds the spare cells. Its clean build at commit 0de0696 (runs
+Release 1.1 adds the spare cells. Its first clean build at commit 0de0696 (runs
 lane-18 and top-14) passes sign-off at both levels, and the hand-off was built
-from it, but one own check fails: flat timing reads -8.9 ps of setup at the slow
-corner on five scan inputs into the tiles, in the functional mode, against
-+34.8 ps on the top's own view of the same path. Until that is closed, the views
-to take are those of release 1.0. The figures in this document are from the
-release 1.1 build, which differs from 1.0 only by the spares. ``signoff/pending``
-is empty.
+from it, but flat timing read -8.9 ps of setup at the slow corner on five scan
+inputs into the tiles. The build at commit 122d0a2 (runs lane-19 and top-15)
+drives those inputs harder and passes flat timing (+4.3 ps), but flat skew reads
+108.5 ps against 100 ps, set by a spare flop in the north strip
+(``spare33_flop``, 437.4 ps late at the slow corner). Until both are closed in one
+build, the views to take are those of release 1.0. The figures in this document
+are from top-14 and lane-18 unless a run is named; the tile of lane-19 has the
+same figures as lane-18. ``signoff/pending`` is empty.
 
 The monitor is not placed in either release. It goes into the boxes given under
 Monitor keep-out by a change of the block, once its views and pin list are

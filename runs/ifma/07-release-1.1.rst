@@ -122,6 +122,61 @@ A release build of fd9a91a (lane-17) was stopped by hand in the tile's routing
 once this was seen, and the release build was started again from an empty
 folder at 0de0696.
 
+**Flat setup on the scan inputs into the tiles (top-14).** The first complete
+release build (0de0696, runs lane-18 and top-14) passed sign-off at both levels,
+but flat timing missed by 8.9 ps (TNS -25.2 ps) on five paths from a top
+``scan_in`` port to the first flop of a tile chain, in the functional mode at the
+slow corner (release 1.0: +4.9 ps on the same kind of path)::
+
+                   514.2  514.2   clock network delay (propagated)
+                   450.0  964.2 v input external delay
+      37.4  127.4   46.2 1011.7 v input1395/Y (BUFx3_ASAP7_75t_L)
+       1.7   20.7  103.2 1114.9 v wire2498/Y (BUFx2_ASAP7_75t_L)
+       0.6   10.8   32.3 1147.2 v u_lane3/hold2396/Y (BUFx2_ASAP7_75t_R)
+       ...
+                         1267.3   data arrival time
+                   466.5 1299.5   clock network delay (propagated)
+                         -8.9   slack (VIOLATED)
+
+Sign-off's top session read the same path at +34.8 ps. Its input delay counts
+from the mean clock arrival over the top's own registers (483.3 ps late), since
+the tiles are macros there; the flat session takes the mean over all 28,455
+registers, the tiles' included, and its reference lay 30.9 ps later. The clock
+stage balances the tiles' registers against the top's on the placement
+estimate, within a few ps, and routing took the top's registers about 15 ps
+earlier. The flow timed the inputs as sign-off does, so repair saw slack and
+left a BUFx3 at the port and a BUFx2 on the wire, 151 ps from the port to the
+tile's pin.
+
+Three changes followed, each seen on a route of top-14's tree stage:
+
+* The scan inputs into the tiles take a BUFx12f at the port, as the scan outputs
+  do (5459cf2), and after extraction the flow measures how far the mean over
+  every register lies after the top's reference pin (the tiles' registers as
+  their pin's arrival plus the view's mean) and adds that to the scan inputs'
+  ``-max`` delay, so that the ECO sees them as flat timing does (``FLW-0094``:
+  25.4 ps on the development route). Sign-off's constraints are unchanged.
+* On the development route the ECO then made these paths worse, from -0.1 to
+  -20.2 ps against the flat mean: each ``global_route`` call clears
+  resistance-aware routing unless it is named, and the nets that the ECO's
+  repair changed ran down the gap between two tile columns on M2 and M3 (84 um
+  of M3, 4.8 kohm and 58 ps of wire), with a BUFx10 beside the port's
+  BUFx12f. The routing stage's incremental calls now name it (15eea4a). Named in
+  the ECO's calls as well, it stopped the ECO's router with signal 11 in the
+  release build of 15eea4a, so the ECO's calls stay plain.
+* That build's routed stage read flat setup +6.5 ps before the ECO, and the
+  paths were bound by their wires and by the last buffer ahead of each tile
+  pin: a BUFx3 into ``u_lane4/scan_in[2]`` took 46.8 ps in the top's view and
+  86.6 ps flat, since flat timing loads it with the tile's own wire to its first
+  buffer. That buffer is now a BUFx12f, and the ECO holds the scan inputs' nets
+  and buffers ``dont_touch`` through slew and setup repair (122d0a2). Hold repair
+  may still reach them.
+
+The wires themselves still run on M2 and M3 in the gaps between the tile
+columns, where M7 over the tiles would have about a quarter of their
+resistance. The router gives no way to set a layer range for one net, and a
+capacity cut in the gaps was not tried.
+
 Tile mutant
 -----------
 
@@ -138,53 +193,33 @@ runs; ``make test-multiplier-hold-selftest`` patches line 36 and fails 10 of the
 Results
 -------
 
-The release build was made in a clean checkout of 0de0696 beside the locked
-limits, with an empty build folder, by ``make -j2 signoff SIGNOFF_JOBS=6`` on 15
-cores (runs lane-18 and top-14). Both levels passed sign-off, and every own
-check passed except flat timing, so the make exited 2 after 248 minutes (the
-tile's stages shared the cores with a development run of the top for the first
-two hours)::
+The release build was made in a clean checkout beside the locked limits, with an
+empty build folder, by ``make -j2 signoff SIGNOFF_JOBS=6`` on 15 cores. It began
+at 5459cf2 and built the tile (lane-19, the same figures as lane-18, since
+nothing that the tile reads had changed), signed it off, and built the top to its
+tree stage. Its routing stage was stopped by hand once the development route
+showed the ECO's fault; the make was started again at 15eea4a, whose ECO stopped
+on signal 11, and again at 122d0a2. Each time it kept the earlier stages by
+their content keys and signed the tile off again (SIGNOFF PASS, 27 checks). The
+last make built top-15. The own flat checks were run by their make targets as
+soon as sign-off had written the top's parasitics::
 
-    SIGNOFF PASS ifma_lane: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
-    SIGNOFF PASS ifma: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
-    FIGURE flat_worst_slack_ps -8.9
-    FAIL setup func slow WNS -8.9 TNS -25.2 ps
-    FIGURE flat_skew_ps 90.0
-    FIGURE ir_drop_pct 2.714
-    FIGURE spare_distance_um 16.848
+    FIGURE flat_worst_slack_ps 4.3
+    PASS
+    FIGURE flat_skew_ps 108.5
+    FAIL clk slow late skew 108.5 ps
 
-``make handoff`` and ``make check-handoff`` then ran on the same databases, and
-``make ir-maps`` made the maps and the worst-drop table in ``runs/ir/`` from the
-build's solves. Release 1.1 is therefore not released: the flat timing miss
-below is open.
-
-**Flat setup on the scan inputs into the tiles.** Five paths from a top
-``scan_in`` port to the first flop of a tile chain miss in the functional mode
-at the slow corner, the worst by 8.9 ps (release 1.0: +4.9 ps on the same kind of
-path)::
-
-                   514.2  514.2   clock network delay (propagated)
-                   450.0  964.2 v input external delay
-      37.4  127.4   46.2 1011.7 v input1395/Y (BUFx3_ASAP7_75t_L)
-       1.7   20.7  103.2 1114.9 v wire2498/Y (BUFx2_ASAP7_75t_L)
-       0.6   10.8   32.3 1147.2 v u_lane3/hold2396/Y (BUFx2_ASAP7_75t_R)
-       ...
-                         1267.3   data arrival time
-                   466.5 1299.5   clock network delay (propagated)
-                         -8.9   slack (VIOLATED)
-
-The top's own timing of the same path, on the tile's view and the flow's
-extraction, reads +34.8 ps: the input delay counts from 483.3 ps there and from
-514.2 ps in the flat session, and the view's setup time stands for the tile's
-input buffer and four hold buffers. The top's repair therefore saw no reason to
-drive this wire harder, and left a BUFx3 at the port and a BUFx2 on the wire,
-where release 1.0's worst such path had a BUFx6f and two BUFx12f (139 ps from
-the port to the tile's pin, against 151 ps here). Design review L4 measured a gap of 28.7 ps between the view
-and flat timing on these paths, and the flow keeps 25 ps more setup at the
-tiles' clock pins from routing on; here the gap is 43.7 ps. The fix is to drive
-the scan inputs into the tiles as the scan outputs are driven (a BUFx12f at the
-port and strong wire buffers), and to find why the flat session's input
-reference lies 31 ps later than the top's. Neither has been built.
+Flat timing now passes: setup +4.3 ps in the functional mode at the slow corner
+(``scan_in[13]`` to ``u_lane3/input_multiplicand[25]``), hold +4.6 ps at the fast
+corner. Flat skew fails, from ``spare33_flop`` in the north strip (437.4 ps, late,
+slow corner) to ``u_lane2/spare09_flop`` (545.9 ps); in top-14 the same strip
+flop arrived at 453.6 ps. Top-15's sign-off had passed 19 checks (slack, routing,
+LVS and power among them) and failed none when this record was written; DRC and
+the remaining checks were still running, and their verdict is not recorded here.
+``make handoff``, ``make ir-maps`` and the keep-out table were not run on top-15.
+The table below therefore stays with top-14. Top-15's routed picture is
+``runs/ifma/route-top-15.png`` and the flat checks' lines are in
+``runs/ifma/top-15-checks.txt``.
 
 **Spare flops and the top's skew.** Sign-off's skew figure at the top rose from
 36.0 to 86.8 ps, and flat skew from 73.4 to 90.0 ps (limit 100). Both ends are
@@ -197,7 +232,8 @@ reads them passes (hold at ``spare35_flop/SI`` is +25.6 ps at the slow corner),
 but the balance of the strips' spare taps should be checked on the extracted
 wires in the routing stage.
 
-The table compares release 1.0 (lane-13 and top-13) with this build. Cell counts
+The table compares release 1.0 (lane-13 and top-13) with the first complete 1.1
+build (lane-18 and top-14). Cell counts
 leave out fill, decap and taps, and hold buffers are the cells named ``hold*``.
 The top's utilization is its cell area over the core less the tiles, by one
 script for both releases (the tile's floorplan check, which counts taps, gives

@@ -15,26 +15,39 @@ registers.
 
 Release 1.0 signs off at both levels and is the release to take. Release 1.1,
 which adds spare cells for metal-only fixes and the monitor keep-out notes for
-chip integration, was built clean at commit 0de0696 (runs lane-18 and top-14):
-both levels give SIGNOFF PASS, but the project's flat timing check misses by
-8.9 ps of setup on five scan inputs into the tiles, so 1.1 is not released.
+chip integration, is not released. Its first clean build (0de0696, runs lane-18
+and top-14) gave SIGNOFF PASS at both levels but missed flat timing by 8.9 ps on
+five scan inputs into the tiles. The routing stage now drives those inputs
+harder, and the build at 122d0a2 (runs lane-19 and top-15) passes flat timing
+(+4.3 ps setup, +4.6 ps hold), but flat skew reads 108.5 ps against 100 ps, set
+by a spare flop in the north strip. Top-15's sign-off had passed 19 checks and
+failed none when this was written; DRC and the remaining checks were still
+running.
 
 | level | verdict | run |
 |---|---|---|
-| `ifma_lane` | SIGNOFF PASS, 27 checks | release 1.0: lane-13; release 1.1 build: lane-18 (0de0696) |
+| `ifma_lane` | SIGNOFF PASS, 27 checks | release 1.0: lane-13; release 1.1 builds: lane-18 (0de0696) and lane-19 (5459cf2, same figures) |
 | `ifma` | SIGNOFF PASS, 29 checks | release 1.0: top-13 (284d8a5); release 1.1 build: top-14 (0de0696), on lane-18's views |
+| `ifma` | no verdict recorded: 19 checks passed, none failed, the rest (DRC among them) still running | top-15 (122d0a2), on lane-19's views |
 
-Open in release 1.1: flat timing, functional mode, slow corner, -8.9 ps setup
-(TNS -25.2 ps) from `scan_in[12]` to `u_lane3/input_multiplier[39]` and four
-like paths, which the top's own view reads at +34.8 ps. The cause and the
-intended fix are in `runs/ifma/07-release-1.1.rst`. `signoff/pending` is empty.
+Open in release 1.1:
+
+* flat skew, 108.5 ps at the slow corner (late side) against 100 ps, from
+  `spare33_flop` (437.4 ps) to `u_lane2/spare09_flop` (545.9 ps) in top-15. The
+  strips' spare-flop taps are balanced on the placement estimate at the clock
+  stage; they should be balanced again on the extracted wires (design review L9);
+* flat setup on the scan inputs into the tiles holds only +4.3 ps in top-15: the
+  wires run on M2 and M3 in the gaps between the tile columns (design review L8).
+
+The causes, the fixes built and the runs are in `runs/ifma/07-release-1.1.rst`.
+`signoff/pending` is empty.
 
 ## Releases
 
 | release | commit | runs | build | result |
 |---|---|---|---|---|
 | 1.0 | 8fbab4a (design 284d8a5) | lane-13, top-13 | a clean checkout beside the locked limits, with an empty build folder: `make -j2 signoff SIGNOFF_JOBS=6` exited 0 after 150 minutes on 15 cores | SIGNOFF PASS at both levels (tile 27 checks, top 29); every own check passes: SLVT 0.00%, reset, scan shift through every chain, flat timing +4.9 ps setup and +8.0 ps hold, flat skew 73.4 ps, combined drop 17.05 mV (2.71% of 0.63 V); `make handoff` and `make check-handoff` pass |
-| 1.1 (not released) | design 0de0696 | lane-18, top-14 (and the stopped attempts lane-14 to lane-17) | a clean checkout beside the locked limits, with an empty build folder: `make -j2 signoff SIGNOFF_JOBS=6` exited 2 after 248 minutes on 15 cores | SIGNOFF PASS at both levels (tile 27 checks, top 29); own checks pass but one: SLVT 0.00%, reset, scan shift through every chain with the spare flops, flat skew 90.0 ps, combined drop 17.10 mV (2.71% of 0.63 V), largest distance to a spare group 16.85 um in the tile and 16.58 um from a top register; flat timing FAIL, func setup -8.9 ps at slow (hold +4.6 ps at fast); `make handoff` and `make check-handoff` pass on its databases |
+| 1.1 (not released) | design 0de0696; then 122d0a2 | lane-18, top-14; then lane-19, top-15 (and the stopped attempts lane-14 to lane-17) | a clean checkout beside the locked limits, with an empty build folder: `make -j2 signoff SIGNOFF_JOBS=6` exited 2 after 248 minutes on 15 cores (0de0696); the build of 122d0a2 began at 5459cf2 in an empty folder and rebuilt the top's routing stage after each of two fixes | top-14: SIGNOFF PASS at both levels (tile 27 checks, top 29); own checks pass but flat timing, func setup -8.9 ps at slow. Top-15: flat timing +4.3 ps setup and +4.6 ps hold, flat skew FAIL 108.5 ps; sign-off not finished at the time of writing (19 checks passed, none failed) |
 
 Release 1.1 keeps the function, RTL, clocks, ports, outlines, budgets and
 limits of 1.0 and adds:
