@@ -213,7 +213,7 @@ Flat timing now passes: setup +4.3 ps in the functional mode at the slow corner
 (``scan_in[13]`` to ``u_lane3/input_multiplicand[25]``), hold +4.6 ps at the fast
 corner. Flat skew fails, from ``spare33_flop`` in the north strip (437.4 ps, late,
 slow corner) to ``u_lane2/spare09_flop`` (545.9 ps); in top-14 the same strip
-flop arrived at 453.6 ps. Top-15's sign-off had passed 19 checks (slack, routing,
+flop arrived at 453.6 ps. Top-15's sign-off had passed 25 checks (slack, clocks, IR, routing,
 LVS and power among them) and failed none when this record was written; DRC and
 the remaining checks were still running, and their verdict is not recorded here.
 ``make handoff``, ``make ir-maps`` and the keep-out table were not run on top-15.

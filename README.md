@@ -20,7 +20,7 @@ and top-14) gave SIGNOFF PASS at both levels but missed flat timing by 8.9 ps on
 five scan inputs into the tiles. The routing stage now drives those inputs
 harder, and the build at 122d0a2 (runs lane-19 and top-15) passes flat timing
 (+4.3 ps setup, +4.6 ps hold), but flat skew reads 108.5 ps against 100 ps, set
-by a spare flop in the north strip. Top-15's sign-off had passed 19 checks and
+by a spare flop in the north strip. Top-15's sign-off had passed 25 checks and
 failed none when this was written; DRC and the remaining checks were still
 running.
 
@@ -28,7 +28,7 @@ running.
 |---|---|---|
 | `ifma_lane` | SIGNOFF PASS, 27 checks | release 1.0: lane-13; release 1.1 builds: lane-18 (0de0696) and lane-19 (5459cf2, same figures) |
 | `ifma` | SIGNOFF PASS, 29 checks | release 1.0: top-13 (284d8a5); release 1.1 build: top-14 (0de0696), on lane-18's views |
-| `ifma` | no verdict recorded: 19 checks passed, none failed, the rest (DRC among them) still running | top-15 (122d0a2), on lane-19's views |
+| `ifma` | no verdict recorded: 25 checks passed, none failed, the rest (DRC among them) still running | top-15 (122d0a2), on lane-19's views |
 
 Open in release 1.1:
 
@@ -47,7 +47,7 @@ The causes, the fixes built and the runs are in `runs/ifma/07-release-1.1.rst`.
 | release | commit | runs | build | result |
 |---|---|---|---|---|
 | 1.0 | 8fbab4a (design 284d8a5) | lane-13, top-13 | a clean checkout beside the locked limits, with an empty build folder: `make -j2 signoff SIGNOFF_JOBS=6` exited 0 after 150 minutes on 15 cores | SIGNOFF PASS at both levels (tile 27 checks, top 29); every own check passes: SLVT 0.00%, reset, scan shift through every chain, flat timing +4.9 ps setup and +8.0 ps hold, flat skew 73.4 ps, combined drop 17.05 mV (2.71% of 0.63 V); `make handoff` and `make check-handoff` pass |
-| 1.1 (not released) | design 0de0696; then 122d0a2 | lane-18, top-14; then lane-19, top-15 (and the stopped attempts lane-14 to lane-17) | a clean checkout beside the locked limits, with an empty build folder: `make -j2 signoff SIGNOFF_JOBS=6` exited 2 after 248 minutes on 15 cores (0de0696); the build of 122d0a2 began at 5459cf2 in an empty folder and rebuilt the top's routing stage after each of two fixes | top-14: SIGNOFF PASS at both levels (tile 27 checks, top 29); own checks pass but flat timing, func setup -8.9 ps at slow. Top-15: flat timing +4.3 ps setup and +4.6 ps hold, flat skew FAIL 108.5 ps; sign-off not finished at the time of writing (19 checks passed, none failed) |
+| 1.1 (not released) | design 0de0696; then 122d0a2 | lane-18, top-14; then lane-19, top-15 (and the stopped attempts lane-14 to lane-17) | a clean checkout beside the locked limits, with an empty build folder: `make -j2 signoff SIGNOFF_JOBS=6` exited 2 after 248 minutes on 15 cores (0de0696); the build of 122d0a2 began at 5459cf2 in an empty folder and rebuilt the top's routing stage after each of two fixes | top-14: SIGNOFF PASS at both levels (tile 27 checks, top 29); own checks pass but flat timing, func setup -8.9 ps at slow. Top-15: flat timing +4.3 ps setup and +4.6 ps hold, flat skew FAIL 108.5 ps; sign-off not finished at the time of writing (25 checks passed, none failed) |
 
 Release 1.1 keeps the function, RTL, clocks, ports, outlines, budgets and
 limits of 1.0 and adds:
