@@ -23,7 +23,7 @@ top_place_key := $(call stage_key,$(top_floorplan_key),$(top_session) flow/ifma/
 top_cts_key := $(call stage_key,$(top_place_key),$(top_session) flow/ifma/cts.tcl flow/ifma/clock.tcl flow/lib/spare_clock.tcl flow/lib/clock_gates.tcl flow/lib/scan_order.tcl \
   flow/ifma/port_registers.tcl flow/ifma/clock_report.tcl flow/ifma/flow_constraints.tcl)
 top_route_key := $(call stage_key,$(top_cts_key),$(top_session) flow/ifma/route.tcl \
-  flow/ifma/eco.tcl flow/ifma/port_registers.tcl flow/lib/clock_gates.tcl flow/ifma/extraction.tcl scripts/extract_spef.tcl flow/ifma/clock_report.tcl \
+  flow/ifma/eco.tcl flow/ifma/spare_balance.tcl flow/ifma/port_registers.tcl flow/lib/clock_gates.tcl flow/ifma/extraction.tcl scripts/extract_spef.tcl flow/ifma/clock_report.tcl \
   flow/ifma/flow_constraints.tcl flow/ifma/flat_reference.tcl $(lane_build)/6_final.v \
   $(top_build)/views/ifma_lane_slow_latency.txt)
 # The tile's own GDS is merged into the top's, so its content is part of the key.

@@ -5,6 +5,7 @@
 # registers that have drifted from the mean clock arrival, legalizes only the new and
 # resized cells and routes only the nets that touch them. Every other wire stays.
 source flow/ifma/port_registers.tcl
+source flow/ifma/spare_balance.tcl
 set eco_setup_margin 5
 set eco_hold_margin 10
 
@@ -27,7 +28,9 @@ for {set round 1} {$round <= 2} {incr round} {
     break
   }
   set moved [align_port_registers clk 25.0 40]
-  if {$setup >= 0 && $hold >= 0 && $slews == 0 && ![llength $moved]} {
+  lassign [balance_spare_taps $round] balanced rewired
+  lappend moved {*}$rewired
+  if {$setup >= 0 && $hold >= 0 && $slews == 0 && ![llength $moved] && !$balanced} {
     global_route -end_incremental
     break
   }
@@ -102,3 +105,4 @@ for {set round 1} {$round <= 2} {incr round} {
 save_design 5_1_eco.odb
 report_corner_timing $build_dir/reports/eco_timing.txt
 report_top_clock $build_dir/reports/eco_clock.txt
+report_spare_taps $build_dir/reports/eco_spare_taps.txt

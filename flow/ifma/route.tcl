@@ -189,5 +189,7 @@ read_extraction 5_route
 time_scan_inputs_flat
 report_corner_timing $build_dir/reports/route_timing.txt
 report_top_clock $build_dir/reports/route_clock.txt
+source flow/ifma/spare_balance.tcl
+report_spare_taps $build_dir/reports/route_spare_taps.txt
 
 source flow/ifma/eco.tcl
