@@ -8,6 +8,8 @@ source flow/ifma/port_registers.tcl
 source flow/ifma/spare_balance.tcl
 set eco_setup_margin 5
 set eco_hold_margin 10
+# The parasitics read last, from the routing stage's extraction and then from each round's
+set extracted_spef $build_dir/5_route.spef
 
 
 for {set round 1} {$round <= 2} {incr round} {
@@ -30,6 +32,16 @@ for {set round 1} {$round <= 2} {incr round} {
   set moved [align_port_registers clk 25.0 40]
   lassign [balance_spare_taps $round] balanced rewired
   lappend moved {*}$rewired
+  # The taps are edited in the database, outside the resizer, which then refuses to repair
+  # with their nets' parasitics pending (EST-0104). Every net is estimated again and the
+  # last extraction read over the estimate; the edited tap nets keep their extracted values
+  # from before the edit, with warnings, until this round's extraction.
+  if {$balanced} {
+    estimate_parasitics -placement
+    foreach corner {slow fast} {
+      read_spef -corner $corner $extracted_spef
+    }
+  }
   if {$setup >= 0 && $hold >= 0 && $slews == 0 && ![llength $moved] && !$balanced} {
     global_route -end_incremental
     break
@@ -97,6 +109,7 @@ for {set round 1} {$round <= 2} {incr round} {
   set_thread_count $threads
   save_design 5_1_eco.odb
   read_extraction 5_1_eco
+  set extracted_spef $build_dir/5_1_eco.spef
   # The ECO moves port registers and adds cells on the clock's leaves, so the flat mean is
   # measured again (top-14's tree, development route: 25.4 ps before the ECO, 32.8 after).
   time_scan_inputs_flat
