@@ -5,9 +5,14 @@
 # differs most from that estimate. In top-15 the strips' spare flops arrived from 437.4 to
 # 538.3 ps at the slow corner (late side), against 469.7 to 496.0 ps for the top's other
 # registers, and spare33_flop alone set flat skew to 108.5 ps against the limit of 100.
-# In each ECO round that balances, the taps are measured on the extracted wires and their
-# delay chains lengthened or shortened by whole buffers. Only the chains' own nets change:
-# the trunk buffers, whose inputs sit on the tree's nets, stay as they are.
+# In each ECO round the taps are measured on the extracted wires, and a tap that arrives
+# early gets whole delay buffers ahead of the buffer that drives its flops. Only the chain's
+# own nets change: the trunk buffers, whose inputs sit on the tree's nets, stay as they are.
+# A late tap is left as it is. Taking a delay buffer out, with its net destroyed in the
+# database, stopped the ECO's detailed route on signal 11 in pin access (release build of
+# 93b5210, round 1), where a fresh router on the same edits did not. In top-15 the latest
+# strip flop (spare30_flop, 538.3 ps) still came before the tiles' latest registers
+# (545.9 ps), so the late taps did not set the flat skew.
 
 # A BUFx4 in a tap's delay chain took 25.4 to 28.1 ps at the slow corner in top-15.
 set spare_delay_step 26.0
@@ -94,30 +99,8 @@ proc spare_add_delay {net name} {
   $input connect $delay_net
 }
 
-# Take out the delay buffer that drives a tap, if the chain has one; its driver then drives
-# the tap. Returns whether a buffer was taken out.
-proc spare_remove_delay {net} {
-  set block [ord::get_db_block]
-  set buffer [[$net getFirstOutput] getInst]
-  if {![string match *_delay*_buffer [$buffer getName]]} {
-    return 0
-  }
-  set input_net [[$buffer findITerm A] getNet]
-  set driver [$input_net getFirstOutput]
-  if {$driver eq "NULL"} {
-    return 0
-  }
-  $driver disconnect
-  [$buffer findITerm A] disconnect
-  [$buffer findITerm Y] disconnect
-  odb::dbInst_destroy $buffer
-  odb::dbNet_destroy $input_net
-  $driver connect $net
-  return 1
-}
-
-# Balance every tap by whole delay buffers. Returns the number of taps changed and the tap
-# nets whose driver changed, which the ECO routes again; new buffers join its changed cells.
+# Balance the early taps by whole delay buffers. Returns the number of taps changed and the
+# nets to route again besides those of the new buffers, which join the ECO's changed cells.
 proc balance_spare_taps {round} {
   set targets [spare_balance_targets]
   set touched {}
@@ -136,15 +119,7 @@ proc balance_spare_taps {round} {
         set action "$steps delay buffers added"
         incr changed
       } else {
-        set removed 0
-        while {$removed < $steps && [spare_remove_delay $net]} {
-          incr removed
-        }
-        set action "$removed of $steps delay buffers taken out"
-        if {$removed} {
-          lappend touched $net
-          incr changed
-        }
+        set action "late, left as it is"
       }
     }
     utl::info FLW 77 [format "ECO round %d: %s (%s) at %.1f ps against the %s mean of %.1f ps, late at slow: %s" \
@@ -163,11 +138,16 @@ proc report_spare_taps {file} {
   }
   foreach tap [spare_taps $targets] {
     lassign $tap net clock arrival members
+    # The tap's own buffers, from the one that drives the flops back to its trunk buffer
     set chain 0
     set driver [[$net getFirstOutput] getInst]
-    while {[string match *_delay*_buffer [$driver getName]]} {
-      incr chain
-      set driver [[[[$driver findITerm A] getNet] getFirstOutput] getInst]
+    while {[string match [$net getName]_* [$driver getName]] && ![string match *_trunk_buffer [$driver getName]]} {
+      if {[string match *_delay*_buffer [$driver getName]]} {
+        incr chain
+      }
+      set source [[[$driver findITerm A] getNet] getFirstOutput]
+      if {$source eq "NULL"} break
+      set driver [$source getInst]
     }
     puts $out [format "%-18s %-8s %6.1f  %+6.1f  %2d delay buffers  %s" [$net getName] $clock $arrival \
       [expr {$arrival - [dict get $targets $clock]}] $chain [join $members " "]]
