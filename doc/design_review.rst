@@ -344,6 +344,14 @@ fix changed the plan and is now part of the specification.
        tree and other routes, ``spare33_flop`` arrived at 437.4 ps and flat
        skew read 108.5 ps against 100 ps.
      - Serious
-     - None built yet. The strips' taps are to be balanced again on the
-       extracted wires in the routing stage, before the ECO.
-     - The flat skew check
+     - Each round of the top's ECO measures every tap on the extracted wires
+       against the mean late arrival of the other registers at the slow corner,
+       and puts whole BUFx4 delay buffers (about 26 ps each) ahead of the buffer
+       that drives a tap that lies more than 13 ps early. On top-15's routed
+       database that is ``spare33_flop``, 42.3 ps early, which takes two. Late
+       taps stay as they are: taking a delay buffer out stopped the ECO's
+       router on signal 11 (top-16), and the latest of them still comes before
+       the tiles' latest registers. The trunk buffers, whose inputs sit on the
+       tree's nets, are not touched.
+     - The flat skew check (78.3 ps in top-17), and the routing stage's
+       reports ``route_spare_taps.txt`` and ``eco_spare_taps.txt``

@@ -551,7 +551,8 @@ placed MX. The table gives the corners and the boxes in the block's frame, in um
      - 163.733
 
 The table and the contents below were made by ``scripts/keep_out_table.tcl`` from
-the databases of runs top-14 and lane-18 (commit 0de0696, release 1.1). The script takes the
+the databases of runs top-14 and lane-18 (commit 0de0696, release 1.1); run again
+on those of top-17 and lane-20 (commit 4f2ec49), it wrote the same report. The script takes the
 hard blockage from the tile's database, moves it by the origin and orientation of
 each tile instance in the top's database, and lists every shape of either
 database that overlaps a box. It also checks that the box in the tile holds no
@@ -825,12 +826,16 @@ Release 1.1 adds the spare cells. Its first clean build at commit 0de0696 (runs
 lane-18 and top-14) passes sign-off at both levels, and the hand-off was built
 from it, but flat timing read -8.9 ps of setup at the slow corner on five scan
 inputs into the tiles. The build at commit 122d0a2 (runs lane-19 and top-15)
-drives those inputs harder and passes flat timing (+4.3 ps), but flat skew reads
+drives those inputs harder and passes flat timing (+4.3 ps), but flat skew read
 108.5 ps against 100 ps, set by a spare flop in the north strip
-(``spare33_flop``, 437.4 ps late at the slow corner). Until both are closed in one
-build, the views to take are those of release 1.0. The figures in this document
-are from top-14 and lane-18 unless a run is named; the tile of lane-19 has the
-same figures as lane-18. ``signoff/pending`` is empty.
+(``spare33_flop``, 437.4 ps late at the slow corner). The build at commit
+4f2ec49 (runs lane-20 and top-17), whose ECO balances the spare flops' taps on
+the extracted wires, passes both: flat timing +4.1 ps of setup and +4.6 ps of
+hold, flat skew 78.3 ps. Top-17's sign-off had passed 26 checks and failed none when this was written, with DRC still running. Until one build passes sign-off and
+every own check, the views to take are those of release 1.0. The figures in
+this document are from top-14 and lane-18 unless a run is named; the tiles of
+lane-19 and lane-20 have the same figures as lane-18. ``signoff/pending`` is
+empty.
 
 The monitor is not placed in either release. It goes into the boxes given under
 Monitor keep-out by a change of the block, once its views and pin list are

@@ -33,3 +33,6 @@ lane-18,ifma_lane,signoff,16.5,0.0,4.6,0,0,3160.6,0de0696,"release 1.1 build fro
 top-14,ifma,signoff,12.7,0.0,8.1,0,0,3131.8,0de0696,"release 1.1 build from an empty folder (make -j2 signoff) on lane-18's views; 38 spare groups; 2 ECO rounds (499 cells; then setup +7.8 hold +8.1 ps on the flow's extraction); SIGNOFF PASS 29 checks; reg setup +16.0 ps; IR VDD 1.276% VSS 1.568%; 173.05 mW; own checks pass except flat timing: func setup -8.9 ps at slow on five scan inputs into the tiles (+34.8 ps on the top's view); flat skew 90.0 ps set by two strip spare flops; combined drop 17.10 mV"
 lane-19,ifma_lane,signoff,16.5,0.0,4.6,0,0,3160.6,5459cf2,"release 1.1 build from an empty folder (make -j2 signoff), tile inputs as in lane-18 and the same figures; SIGNOFF PASS 27 checks, signed off again in each restart of the make"
 top-15,ifma,route,-4.3,-4.3,10.0,0,,,122d0a2,"release 1.1 build in lane-19's folder, the top's routing stage built three times (5459cf2 stopped by hand; 15eea4a stopped on signal 11 in the ECO's resistance-aware incremental route; 122d0a2 complete); scan inputs into the tiles on BUFx12f port and last buffers, held through the ECO's setup repair; flow's slack against the flat mean (+21.4 to +26.8 ps measured); flat timing +4.3 ps setup +4.6 ps hold PASS; flat skew 108.5 ps FAIL (spare33_flop 437.4 ps); sign-off not finished at landing (25 checks passed, none failed)"
+lane-20,ifma_lane,signoff,16.5,0.0,4.6,0,0,3160.6,4f2ec49,"release 1.1 build from an empty folder; the tile's stages and views built at 1f18be6 (nothing that the tile reads changed after), netlist equal to lane-19's and the same sign-off figures; SIGNOFF PASS 27 checks, signed off again at 4f2ec49"
+top-16,ifma,ECO,-5.4,,1.6,0,,,93b5210,"release 1.1 build in lane-20's folder; the ECO's first round balanced the spare taps by adding two delay buffers to one tap and taking out eight on six others, and its detailed route stopped on signal 11 in pin access; before the ECO the same figures as top-15 (setup -5.4 ps against the flat mean, hold +1.6 ps, 81 slew violations)"
+top-17,ifma,route,-4.2,-4.2,10.0,0,,,4f2ec49,"release 1.1 build in lane-20's folder; the ECO added two delay buffers to clk_spare_tap20 (spare33_flop 444.5 to 483.6 ps against a mean of 479.7 ps) and ran two rounds (423 + 30 cells); flow's slack against the flat mean; own checks: flat timing +4.1 ps setup +4.6 ps hold PASS, flat skew 78.3 ps PASS, SLVT, reset, tile scan shift and spare distance PASS"

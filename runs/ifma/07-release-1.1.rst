@@ -177,6 +177,50 @@ columns, where M7 over the tiles would have about a quarter of their
 resistance. The router gives no way to set a layer range for one net, and a
 capacity cut in the gaps was not tried.
 
+**Flat skew on the spare flops' taps (top-15).** The build of 122d0a2 (runs
+lane-19 and top-15) passed flat timing, +4.3 ps of setup in the functional mode
+at the slow corner (``scan_in[13]`` to ``u_lane3/input_multiplicand[25]``) and
++4.6 ps of hold at the fast corner, but flat skew failed::
+
+    clk      slow     28455  late     437.4    545.9   108.5  spare33_flop/CLK u_lane2/spare09_flop/CLK
+    FAIL clk slow late skew 108.5 ps
+
+A flat session that wrote every register's late arrival at the slow corner
+(top-15's sign-off netlist and SPEF with lane-19's own) put the top's registers
+other than spares at 469.7 to 496.0 ps, the tiles' registers at 486.4 to
+540.2 ps, the tiles' spare flops up to 545.9 ps, and the top's spare flops at
+437.4 to 538.3 ps. Only ``spare33_flop`` in the north strip lay outside the
+rest, with its tap's trunk buffer at the start of its path at 325.8 ps and no
+delay buffer. The clock stage counts each tap's delay buffers on the placement
+estimate, and a strip tap's trunk runs some 90 um from the spine on a BUFx4
+(35 fF and 184 ps of slew at the tap buffer for ``spare30_flop``), where the
+extracted wire differs most from that estimate.
+
+Each ECO round now measures every tap on the extracted wires against the mean
+late arrival of the other registers at the slow corner, and a tap more than
+13 ps early gets whole BUFx4 delay buffers (about 26 ps each) ahead of the
+buffer that drives its flops (``flow/ifma/spare_balance.tcl``). The trunk
+buffers are not touched, since their inputs sit on the tree's nets. Three
+faults were met on the way:
+
+* On the development route of top-15's tree (007b077) the resizer refused to
+  repair after the edits (``EST-0104 inconsistent parasitics state``), since the
+  taps are edited in the database and their nets' parasitics were left pending.
+  Every net is now estimated again after an edit and the last extraction read
+  over the estimate (93b5210).
+* The first version also shortened late taps by taking delay buffers out. In
+  top-16 (93b5210) the ECO's detailed route then stopped on signal 11 in pin
+  access (``drt::FlexGCWorker::Impl::initDesign``). A fresh router in a session
+  of its own, on the same edits of the saved routed database, ran past pin
+  access. The destroyed nets of the delay buffers taken out are the likely
+  cause; it was not taken further. Late taps now stay as they are (4f2ec49):
+  the latest of them, ``spare30_flop`` at 538.3 ps in top-15, comes before the
+  tiles' latest registers, so they do not set the flat skew, though they stay
+  in the top's own skew figure.
+* ``spare26_flop`` and ``spare27_flop`` (+48 and +39 ps on top-15's routed
+  database) have no delay buffer to take out, and their trunk buffers sit on
+  the tree's nets. They stay late.
+
 Tile mutant
 -----------
 
@@ -193,33 +237,50 @@ runs; ``make test-multiplier-hold-selftest`` patches line 36 and fails 10 of the
 Results
 -------
 
-The release build was made in a clean checkout beside the locked limits, with an
-empty build folder, by ``make -j2 signoff SIGNOFF_JOBS=6`` on 15 cores. It began
-at 5459cf2 and built the tile (lane-19, the same figures as lane-18, since
-nothing that the tile reads had changed), signed it off, and built the top to its
-tree stage. Its routing stage was stopped by hand once the development route
-showed the ECO's fault; the make was started again at 15eea4a, whose ECO stopped
-on signal 11, and again at 122d0a2. Each time it kept the earlier stages by
-their content keys and signed the tile off again (SIGNOFF PASS, 27 checks). The
-last make built top-15. The own flat checks were run by their make targets as
-soon as sign-off had written the top's parasitics::
+The release build of this record was made in a clean checkout beside the locked
+limits, with an empty build folder, on 15 cores. It began at 1f18be6 with the
+tile, whose stages and views do not depend on the later commits (lane-20, whose
+netlist equals lane-19's and whose sign-off figures are the same), and the top
+to its tree stage. The checkout was then brought to 93b5210 and ``make -j2
+signoff SIGNOFF_JOBS=6`` run; its top (top-16) stopped on signal 11 in the
+ECO's first detailed route, as described above. At 4f2ec49 the same make kept
+every stage before the top's routing by its content key, signed the tile off
+again (SIGNOFF PASS, 27 checks) and built top-17.
 
-    FIGURE flat_worst_slack_ps 4.3
+The ECO balanced one tap, ``clk_spare_tap20`` (``spare33_flop``): 444.5 ps
+against a mean of 486.8 ps on the routed wires, two delay buffers, and 483.6 ps
+against 479.7 ps after the first round's extraction. The flow's slack against
+the flat mean was -4.2 ps after two rounds (423 and 30 cells), hold +10.0 ps at
+the fast corner; top-15 read -4.3 and +10.0 ps. The own checks were run by their
+make targets on sign-off's parasitics and netlists while the top's sign-off was
+still running::
+
+    FIGURE flat_worst_slack_ps 4.1
     PASS
-    FIGURE flat_skew_ps 108.5
-    FAIL clk slow late skew 108.5 ps
+    FIGURE flat_skew_ps 78.3
+    PASS
 
-Flat timing now passes: setup +4.3 ps in the functional mode at the slow corner
-(``scan_in[13]`` to ``u_lane3/input_multiplicand[25]``), hold +4.6 ps at the fast
-corner. Flat skew fails, from ``spare33_flop`` in the north strip (437.4 ps, late,
-slow corner) to ``u_lane2/spare09_flop`` (545.9 ps); in top-14 the same strip
-flop arrived at 453.6 ps. Top-15's sign-off had passed 25 checks (slack, clocks, IR, routing,
-LVS and power among them) and failed none when this record was written; DRC and
-the remaining checks were still running, and their verdict is not recorded here.
-``make handoff``, ``make ir-maps`` and the keep-out table were not run on top-15.
-The table below therefore stays with top-14. Top-15's routed picture is
-``runs/ifma/route-top-15.png`` and the flat checks' lines are in
-``runs/ifma/top-15-checks.txt``.
+Flat skew is now set by the tiles' spare flops at the late end
+(``u_lane2/spare09_flop``, 545.9 ps, as in top-15) and by ``spare15_flop`` in
+the spine at the early end (467.6 ps). Flat setup is +4.1 ps on the same path as
+in top-15 (``scan_in[13]`` to ``u_lane3/input_multiplicand[25]``), flat hold
++4.6 ps at the fast corner; the shift mode passes. SLVT (0.00%), reset, the scan
+shift through every chain at both levels, the spare distance (tile 16.85 um, top
+16.58 um) and the combined drop (17.12 mV on VSS at ``u_lane0``, 2.72% of
+0.63 V) pass as well; these are the checks of ``make checks``, run one by one, since
+the make had not reached its own ``make -k checks``. Top-17's sign-off had
+passed 26 checks and failed none when this record was written (slack with its 30
+items, clocks, IR, routing, LVS, gatesim and mutants among them); DRC was still
+running, and its verdict is not recorded here. ``make handoff`` and ``make
+check-handoff`` pass on this build (16 parts, both spare lists read back), and
+the keep-out table, run again on it, is the same as top-14's. The IR maps need
+sign-off's full report of the top and were not made again. The sign-off lines
+are in ``runs/ifma_lane/lane-20-signoff.txt`` and
+``runs/ifma/top-17-signoff.txt`` (partial), the flat checks' lines in
+``runs/ifma/top-17-checks.txt``, the spare taps' arrivals in
+``runs/ifma/top-17-spare-taps.txt``, and the routed picture of top-17 is
+``runs/ifma/route-top-17.png``. Top-15's picture and excerpts stay under
+``runs/ifma/`` for the record of its miss.
 
 **Spare flops and the top's skew.** Sign-off's skew figure at the top rose from
 36.0 to 86.8 ps, and flat skew from 73.4 to 90.0 ps (limit 100). Both ends are

@@ -15,29 +15,33 @@ registers.
 
 Release 1.0 signs off at both levels and is the release to take. Release 1.1,
 which adds spare cells for metal-only fixes and the monitor keep-out notes for
-chip integration, is not released. Its first clean build (0de0696, runs lane-18
-and top-14) gave SIGNOFF PASS at both levels but missed flat timing by 8.9 ps on
-five scan inputs into the tiles. The routing stage now drives those inputs
-harder, and the build at 122d0a2 (runs lane-19 and top-15) passes flat timing
-(+4.3 ps setup, +4.6 ps hold), but flat skew reads 108.5 ps against 100 ps, set
-by a spare flop in the north strip. Top-15's sign-off had passed 25 checks and
-failed none when this was written; DRC and the remaining checks were still
-running.
+chip integration, is not released yet. Its first clean build (0de0696, runs
+lane-18 and top-14) missed flat timing by 8.9 ps, and the next (122d0a2, runs
+lane-19 and top-15) missed flat skew, at 108.5 ps against 100 ps, on one spare
+flop in the north strip. The top's ECO now balances the spare flops' clock taps
+on the extracted wires. The build at 4f2ec49 (runs lane-20 and top-17) passes
+every own check: flat timing +4.1 ps of setup and +4.6 ps of hold, flat skew
+78.3 ps. Its tile signs off (SIGNOFF PASS, 27 checks). Its top had passed 26 of sign-off's checks (slack, clocks,
+IR, routing, LVS and mutants among them) and failed none when this was written,
+with DRC still running, so the top has no verdict yet.
 
 | level | verdict | run |
 |---|---|---|
-| `ifma_lane` | SIGNOFF PASS, 27 checks | release 1.0: lane-13; release 1.1 builds: lane-18 (0de0696) and lane-19 (5459cf2, same figures) |
+| `ifma_lane` | SIGNOFF PASS, 27 checks | release 1.0: lane-13; release 1.1 builds: lane-18 (0de0696), lane-19 and lane-20 (the same figures) |
 | `ifma` | SIGNOFF PASS, 29 checks | release 1.0: top-13 (284d8a5); release 1.1 build: top-14 (0de0696), on lane-18's views |
-| `ifma` | no verdict recorded: 25 checks passed, none failed, the rest (DRC among them) still running | top-15 (122d0a2), on lane-19's views |
+| `ifma` | no verdict recorded: 26 checks passed, none failed, DRC still running | top-17 (4f2ec49), on lane-20's views |
 
 Open in release 1.1:
 
-* flat skew, 108.5 ps at the slow corner (late side) against 100 ps, from
-  `spare33_flop` (437.4 ps) to `u_lane2/spare09_flop` (545.9 ps) in top-15. The
-  strips' spare-flop taps are balanced on the placement estimate at the clock
-  stage; they should be balanced again on the extracted wires (design review L9);
-* flat setup on the scan inputs into the tiles holds only +4.3 ps in top-15: the
-  wires run on M2 and M3 in the gaps between the tile columns (design review L8).
+* the top's sign-off verdict on top-17: DRC had not finished when this was written;
+* flat setup on the scan inputs into the tiles holds only +4.1 ps in top-17:
+  the wires run on M2 and M3 in the gaps between the tile columns (design
+  review L8);
+* nine spare flops on eight taps arrive 14.8 to 58.6 ps after the mean of the
+  top's other registers (`spare30_flop` in the south strip at 538.3 ps, slow
+  corner, late side), since the ECO only lengthens taps (design review L9).
+  They come before the tiles' latest registers (545.9 ps), so they do not set
+  flat skew.
 
 The causes, the fixes built and the runs are in `runs/ifma/07-release-1.1.rst`.
 `signoff/pending` is empty.
@@ -47,7 +51,7 @@ The causes, the fixes built and the runs are in `runs/ifma/07-release-1.1.rst`.
 | release | commit | runs | build | result |
 |---|---|---|---|---|
 | 1.0 | 8fbab4a (design 284d8a5) | lane-13, top-13 | a clean checkout beside the locked limits, with an empty build folder: `make -j2 signoff SIGNOFF_JOBS=6` exited 0 after 150 minutes on 15 cores | SIGNOFF PASS at both levels (tile 27 checks, top 29); every own check passes: SLVT 0.00%, reset, scan shift through every chain, flat timing +4.9 ps setup and +8.0 ps hold, flat skew 73.4 ps, combined drop 17.05 mV (2.71% of 0.63 V); `make handoff` and `make check-handoff` pass |
-| 1.1 (not released) | design 0de0696; then 122d0a2 | lane-18, top-14; then lane-19, top-15 (and the stopped attempts lane-14 to lane-17) | a clean checkout beside the locked limits, with an empty build folder: `make -j2 signoff SIGNOFF_JOBS=6` exited 2 after 248 minutes on 15 cores (0de0696); the build of 122d0a2 began at 5459cf2 in an empty folder and rebuilt the top's routing stage after each of two fixes | top-14: SIGNOFF PASS at both levels (tile 27 checks, top 29); own checks pass but flat timing, func setup -8.9 ps at slow. Top-15: flat timing +4.3 ps setup and +4.6 ps hold, flat skew FAIL 108.5 ps; sign-off not finished at the time of writing (25 checks passed, none failed) |
+| 1.1 (not released) | design 0de0696; 122d0a2; 4f2ec49 | lane-18, top-14; lane-19, top-15; lane-20, top-17 (and the stopped attempts lane-14 to lane-17 and top-16) | each a clean checkout beside the locked limits with an empty build folder and `make -j2 signoff SIGNOFF_JOBS=6` on 15 cores: at 0de0696 it exited 2 after 248 minutes; the builds of 122d0a2 and 4f2ec49 began at an earlier commit and rebuilt the top's routing stage after each fix, keeping the other stages by their content keys | top-14: SIGNOFF PASS at both levels (tile 27 checks, top 29); flat timing -8.9 ps. Top-15: flat timing +4.3 ps, flat skew FAIL 108.5 ps. Top-17: every own check passes, run by its make target (flat timing +4.1 ps setup and +4.6 ps hold, flat skew 78.3 ps, combined drop 17.12 mV, 2.72% of 0.63 V); `make handoff` and `make check-handoff` pass; tile SIGNOFF PASS (27 checks); top sign-off not finished when written (26 checks passed, none failed, DRC running) |
 
 Release 1.1 keeps the function, RTL, clocks, ports, outlines, budgets and
 limits of 1.0 and adds:
@@ -73,7 +77,8 @@ attempt), `runs/ifma/06-release-2.rst` (top-12 and top-13, release 1.0) and
 ## Targets and results
 
 Figures come from the clean release 1.1 build at 0de0696 (runs lane-18 and
-top-14) unless stated. Release 1.0's figures are in
+top-14) unless stated; the flat checks and the spare distance come from the
+build at 4f2ec49 (runs lane-20 and top-17), whose tile has lane-18's figures. Release 1.0's figures are in
 `runs/ifma/06-release-2.rst`, and both releases side by side in
 `runs/ifma/07-release-1.1.rst`.
 
@@ -92,15 +97,15 @@ top-14) unless stated. Release 1.0's figures are in
 | Static IR drop at 1.0 times power, tile | 0.6% per rail | VDD 0.489%, VSS 0.486% | lane-18 |
 | Static IR drop at 1.0 times power, top | 1.8% per rail | VDD 1.276% (8.93 mV), VSS 1.568% (10.97 mV) | top-14 |
 | Static IR drop at 1.25 times power, levels added | 3% per rail, of 0.7 V and of 0.63 V | 17.10 mV on VSS at u_lane0: 2.44% of 0.7 V, 2.71% of 0.63 V | own check on top-14 and lane-18 |
-| Flat skew, top and tiles | 100 ps | 90.0 ps, slow corner, late side (both ends are spare flops in the strips) | own check on top-14 and lane-18 |
-| Flat timing, both netlists | 0 | **miss**: func setup -8.9 ps at slow (TNS -25.2 ps, five scan inputs into the tiles), hold +4.6 ps at fast; shift passes | own check on top-14 and lane-18 |
+| Flat skew, top and tiles | 100 ps | 78.3 ps, slow corner, late side (`spare15_flop` at the top, 467.6 ps, to `u_lane2/spare09_flop`, 545.9 ps) | own check on top-17 and lane-20 |
+| Flat timing, both netlists | 0 | func setup +4.1 ps at slow (`scan_in[13]` into `u_lane3`), hold +4.6 ps at fast; shift passes | own check on top-17 and lane-20 |
 | Power, power-virus window, TT | recorded | tile 18.33 mW; top with eight tiles 173.05 mW | lane-18, top-14 |
 | DRC, LVS, router violations | none | pass, pass, 0 at both levels (top: 0 judged markers in the 144 of 720 windows that sign-off draws; 187,327 markers of stock-class rules not judged) | lane-18, top-14 |
 | Hold buffers, routed | as few as the chains allow | tile 932 (857 in release 1.0); top 2,379 (2,628) | lane-18, top-14 |
 | Utilization | 52% within one point at global placement | tile 52.36% with the spares (56.4% routed) | lane-18 |
 | Tile cells (planned 28,000) | at most 56,000 | 17,275 synthesized at `FWD_DEPTH` 12, 19,572 placed | lane-18 |
 | Top's own cells (planned 15,000) | at most 30,000 | 12,076 synthesized, 21,084 placed | top-14 |
-| Spare groups, largest distance | 20 um from any cell (tile), from any register (top) | tile 16.85 um, top 16.58 um | own check on lane-18 and top-14 |
+| Spare groups, largest distance | 20 um from any cell (tile), from any register (top) | tile 16.85 um, top 16.58 um | own check on lane-20 and top-17 (the same in lane-18 and top-14) |
 | SLVT share per level | at most 28% | 0.00% at both levels | own check on lane-18 and top-14 |
 | Mutants, coverage | 85% and 70%, 90% | top 100% and 95%, lines and branches 100% | top-14, CI |
 
