@@ -5,7 +5,9 @@ set output_budget 3000
 set scan_budget 3000
 set scan_output_budget 3000
 
-# Scan enable held high by the tester through the whole shift
-set_case_analysis 1 [get_ports scan_en]
+# The tester holds scan_en at 1 through the shift. It is left free here, so that its own paths
+# to every scan flop and clock gate are timed against the tester's 3,000 ps, and the clock
+# passes the clock gates, which OpenSTA stops when their test enable is held at 1: every
+# register, gated or not, is timed in this mode.
 
 source constraints/ifma_lane.sdc

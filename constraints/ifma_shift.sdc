@@ -1,5 +1,8 @@
 # Mullingar-IFMA top, scan shift mode (ps, fF)
-set_case_analysis 1 [get_ports scan_en]
+# The tester holds scan_en at 1 through the shift. It is left free here, so that its own paths
+# from the port to every scan flop, clock gate and scan_out gate are timed against the tester's
+# 3,000 ps like the other inputs, and the clock passes the clock gates, which OpenSTA stops
+# when their test enable is held at 1: every register, gated or not, is timed in this mode.
 
 # Clocks
 create_clock -name clk -period 10000 [get_ports clk]

@@ -173,23 +173,25 @@ if arguments.judge == "timing":
     lines.append(f"Worst paths of each session: {build}/MODE_CORNER.paths")
     finish(report, title, lines, figure, f"{worst:.1f}", failures)
 
-# Skew in the functional sessions, from the late and from the early arrivals
+# Skew in every session, from the late and from the early arrivals
 lines.append("")
 lines.append("Latest minus earliest clock arrival at the clock pins of every flop, clock gates left out,")
 lines.append("taken once from the late and once from the early arrivals; limit {:.0f} ps.".format(skew_limit_ps))
-lines.append(f"{'clock':<9}{'corner':<7}{'flops':>7}{'side':>6}{'earliest':>10}{'latest':>9}{'skew':>8}  earliest and latest flop")
+lines.append(f"{'mode':<6}{'clock':<9}{'corner':<7}{'flops':>7}{'side':>6}{'earliest':>10}{'latest':>9}{'skew':>8}"
+             "  earliest and latest flop")
 worst = None
-for corner in corners:
-    arrivals = results["func", corner]["arrival"]
-    for clock in ["clk", "axi_clk"]:
-        for side in ["max", "min"]:
-            if (clock, side) not in arrivals:
-                cannot_run(f"no arrivals of {clock} from the func {corner} session")
-            count, earliest, latest, early_pin, late_pin = arrivals[clock, side]
-            skew = latest - earliest
-            worst = skew if worst is None else max(worst, skew)
-            lines.append(f"{clock:<9}{corner:<7}{count:>7}{'late' if side == 'max' else 'early':>6}"
-                         f"{earliest:>10.1f}{latest:>9.1f}{skew:>8.1f}  {early_pin} {late_pin}")
-            if skew > skew_limit_ps:
-                failures.append(f"{clock} {corner} {'late' if side == 'max' else 'early'} skew {skew:.1f} ps")
+for mode in modes:
+    for corner in corners:
+        arrivals = results[mode, corner]["arrival"]
+        for clock in ["clk", "axi_clk"]:
+            for side in ["max", "min"]:
+                if (clock, side) not in arrivals:
+                    cannot_run(f"no arrivals of {clock} from the {mode} {corner} session")
+                count, earliest, latest, early_pin, late_pin = arrivals[clock, side]
+                skew = latest - earliest
+                worst = skew if worst is None else max(worst, skew)
+                lines.append(f"{mode:<6}{clock:<9}{corner:<7}{count:>7}{'late' if side == 'max' else 'early':>6}"
+                             f"{earliest:>10.1f}{latest:>9.1f}{skew:>8.1f}  {early_pin} {late_pin}")
+                if skew > skew_limit_ps:
+                    failures.append(f"{mode} {clock} {corner} {'late' if side == 'max' else 'early'} skew {skew:.1f} ps")
 finish(report, title, lines, figure, f"{worst:.1f}", failures)

@@ -45,53 +45,50 @@ set report_file [file rootname $::env(OUTPUT)].paths
 report_checks -path_delay max -group_path_count 5 -fields {slew cap} -digits 1 > $report_file
 report_checks -path_delay min -group_path_count 5 -digits 1 >> $report_file
 
-# Clock arrival at every edge-triggered register, clock gates left out
-# Skew is taken in the functional mode only. With scan_en held at 1, OpenSTA carries no clock
-# through ICGx1, so the registers behind the clock gates have no arrival in the shift mode.
-if {$mode eq "func"} {
-  foreach clock {clk axi_clk} {
-    set count 0
-    set latest(max) -1e30
-    set latest(min) -1e30
-    set earliest(max) 1e30
-    set earliest(min) 1e30
-    foreach pin [all_registers -clock $clock -edge_triggered -clock_pins] {
-      if {[string match ICG* [get_property [get_cells -of_objects $pin] ref_name]]} continue
-      set vertex [lindex [$pin vertices] 0]
-      foreach side {max min} {
-        set arrival ""
-        set paths [$vertex path_iterator rise $side]
-        while {[$paths has_next]} {
-          set path [$paths next]
-          if {![regexp {^\S+ \S+ \S+ (\S+) \^ \(clock (ideal|prop)\)} [$path tag] -> path_clock]} continue
-          if {$path_clock ne $clock} continue
-          set time [sta::time_sta_ui [$path arrival]]
-          if {$arrival eq "" || ($side eq "max" ? $time > $arrival : $time < $arrival)} {
-            set arrival $time
-          }
-        }
-        $paths finish
-        if {$arrival eq ""} {
-          error "no $side arrival of $clock at [get_full_name $pin]"
-        }
-        if {$arrival > $latest($side)} {
-          set latest($side) $arrival
-          set late_pin($side) [get_full_name $pin]
-        }
-        if {$arrival < $earliest($side)} {
-          set earliest($side) $arrival
-          set early_pin($side) [get_full_name $pin]
+# Clock arrival at every edge-triggered register, clock gates left out, in each mode
+# Neither mode holds scan_en, so the clock passes the clock gates in both.
+foreach clock {clk axi_clk} {
+  set count 0
+  set latest(max) -1e30
+  set latest(min) -1e30
+  set earliest(max) 1e30
+  set earliest(min) 1e30
+  foreach pin [all_registers -clock $clock -edge_triggered -clock_pins] {
+    if {[string match ICG* [get_property [get_cells -of_objects $pin] ref_name]]} continue
+    set vertex [lindex [$pin vertices] 0]
+    foreach side {max min} {
+      set arrival ""
+      set paths [$vertex path_iterator rise $side]
+      while {[$paths has_next]} {
+        set path [$paths next]
+        if {![regexp {^\S+ \S+ \S+ (\S+) \^ \(clock (ideal|prop)\)} [$path tag] -> path_clock]} continue
+        if {$path_clock ne $clock} continue
+        set time [sta::time_sta_ui [$path arrival]]
+        if {$arrival eq "" || ($side eq "max" ? $time > $arrival : $time < $arrival)} {
+          set arrival $time
         }
       }
-      incr count
+      $paths finish
+      if {$arrival eq ""} {
+        error "no $side arrival of $clock at [get_full_name $pin]"
+      }
+      if {$arrival > $latest($side)} {
+        set latest($side) $arrival
+        set late_pin($side) [get_full_name $pin]
+      }
+      if {$arrival < $earliest($side)} {
+        set earliest($side) $arrival
+        set early_pin($side) [get_full_name $pin]
+      }
     }
-    if {!$count} {
-      error "no registers on $clock"
-    }
-    foreach side {max min} {
-      puts $output [format "ARRIVAL %s %s %d %.1f %.1f %s %s" $clock $side $count $earliest($side) \
-        $latest($side) $early_pin($side) $late_pin($side)]
-    }
+    incr count
+  }
+  if {!$count} {
+    error "no registers on $clock"
+  }
+  foreach side {max min} {
+    puts $output [format "ARRIVAL %s %s %d %.1f %.1f %s %s" $clock $side $count $earliest($side) \
+      $latest($side) $early_pin($side) $late_pin($side)]
   }
 }
 puts $output "END"

@@ -34,8 +34,41 @@ reason = "the flow swaps every flop for a scan flop and stitches the chains afte
 # unused operand bits
 [[allow]]
 what = "unread_input"
-names = ["op_multiplicand*", "op_multiplier*"]
-reason = "only bits 51:0 of each 64-bit multiplicand and multiplier element enter the array"
+names = [
+  "op_multiplicand[52]", "op_multiplicand[53]", "op_multiplicand[54]", "op_multiplicand[55]", "op_multiplicand[56]", "op_multiplicand[57]",
+  "op_multiplicand[58]", "op_multiplicand[59]", "op_multiplicand[60]", "op_multiplicand[61]", "op_multiplicand[62]", "op_multiplicand[63]",
+  "op_multiplicand[116]", "op_multiplicand[117]", "op_multiplicand[118]", "op_multiplicand[119]", "op_multiplicand[120]", "op_multiplicand[121]",
+  "op_multiplicand[122]", "op_multiplicand[123]", "op_multiplicand[124]", "op_multiplicand[125]", "op_multiplicand[126]", "op_multiplicand[127]",
+  "op_multiplicand[180]", "op_multiplicand[181]", "op_multiplicand[182]", "op_multiplicand[183]", "op_multiplicand[184]", "op_multiplicand[185]",
+  "op_multiplicand[186]", "op_multiplicand[187]", "op_multiplicand[188]", "op_multiplicand[189]", "op_multiplicand[190]", "op_multiplicand[191]",
+  "op_multiplicand[244]", "op_multiplicand[245]", "op_multiplicand[246]", "op_multiplicand[247]", "op_multiplicand[248]", "op_multiplicand[249]",
+  "op_multiplicand[250]", "op_multiplicand[251]", "op_multiplicand[252]", "op_multiplicand[253]", "op_multiplicand[254]", "op_multiplicand[255]",
+  "op_multiplicand[308]", "op_multiplicand[309]", "op_multiplicand[310]", "op_multiplicand[311]", "op_multiplicand[312]", "op_multiplicand[313]",
+  "op_multiplicand[314]", "op_multiplicand[315]", "op_multiplicand[316]", "op_multiplicand[317]", "op_multiplicand[318]", "op_multiplicand[319]",
+  "op_multiplicand[372]", "op_multiplicand[373]", "op_multiplicand[374]", "op_multiplicand[375]", "op_multiplicand[376]", "op_multiplicand[377]",
+  "op_multiplicand[378]", "op_multiplicand[379]", "op_multiplicand[380]", "op_multiplicand[381]", "op_multiplicand[382]", "op_multiplicand[383]",
+  "op_multiplicand[436]", "op_multiplicand[437]", "op_multiplicand[438]", "op_multiplicand[439]", "op_multiplicand[440]", "op_multiplicand[441]",
+  "op_multiplicand[442]", "op_multiplicand[443]", "op_multiplicand[444]", "op_multiplicand[445]", "op_multiplicand[446]", "op_multiplicand[447]",
+  "op_multiplicand[500]", "op_multiplicand[501]", "op_multiplicand[502]", "op_multiplicand[503]", "op_multiplicand[504]", "op_multiplicand[505]",
+  "op_multiplicand[506]", "op_multiplicand[507]", "op_multiplicand[508]", "op_multiplicand[509]", "op_multiplicand[510]", "op_multiplicand[511]",
+  "op_multiplier[52]", "op_multiplier[53]", "op_multiplier[54]", "op_multiplier[55]", "op_multiplier[56]", "op_multiplier[57]",
+  "op_multiplier[58]", "op_multiplier[59]", "op_multiplier[60]", "op_multiplier[61]", "op_multiplier[62]", "op_multiplier[63]",
+  "op_multiplier[116]", "op_multiplier[117]", "op_multiplier[118]", "op_multiplier[119]", "op_multiplier[120]", "op_multiplier[121]",
+  "op_multiplier[122]", "op_multiplier[123]", "op_multiplier[124]", "op_multiplier[125]", "op_multiplier[126]", "op_multiplier[127]",
+  "op_multiplier[180]", "op_multiplier[181]", "op_multiplier[182]", "op_multiplier[183]", "op_multiplier[184]", "op_multiplier[185]",
+  "op_multiplier[186]", "op_multiplier[187]", "op_multiplier[188]", "op_multiplier[189]", "op_multiplier[190]", "op_multiplier[191]",
+  "op_multiplier[244]", "op_multiplier[245]", "op_multiplier[246]", "op_multiplier[247]", "op_multiplier[248]", "op_multiplier[249]",
+  "op_multiplier[250]", "op_multiplier[251]", "op_multiplier[252]", "op_multiplier[253]", "op_multiplier[254]", "op_multiplier[255]",
+  "op_multiplier[308]", "op_multiplier[309]", "op_multiplier[310]", "op_multiplier[311]", "op_multiplier[312]", "op_multiplier[313]",
+  "op_multiplier[314]", "op_multiplier[315]", "op_multiplier[316]", "op_multiplier[317]", "op_multiplier[318]", "op_multiplier[319]",
+  "op_multiplier[372]", "op_multiplier[373]", "op_multiplier[374]", "op_multiplier[375]", "op_multiplier[376]", "op_multiplier[377]",
+  "op_multiplier[378]", "op_multiplier[379]", "op_multiplier[380]", "op_multiplier[381]", "op_multiplier[382]", "op_multiplier[383]",
+  "op_multiplier[436]", "op_multiplier[437]", "op_multiplier[438]", "op_multiplier[439]", "op_multiplier[440]", "op_multiplier[441]",
+  "op_multiplier[442]", "op_multiplier[443]", "op_multiplier[444]", "op_multiplier[445]", "op_multiplier[446]", "op_multiplier[447]",
+  "op_multiplier[500]", "op_multiplier[501]", "op_multiplier[502]", "op_multiplier[503]", "op_multiplier[504]", "op_multiplier[505]",
+  "op_multiplier[506]", "op_multiplier[507]", "op_multiplier[508]", "op_multiplier[509]", "op_multiplier[510]", "op_multiplier[511]",
+]
+reason = "only bits 51:0 of each 64-bit multiplicand and multiplier element enter the array; these are bits 63:52 of each of the eight elements"
 
 [[allow]]
 what = "unread_input"
