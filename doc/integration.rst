@@ -294,7 +294,9 @@ other's clock keeps running.
      - 4 ``axi_clk`` cycles (8 ``clk`` cycles)
 
 Both resets must be applied after power-up, because ``op_ready`` depends on the
-issue hold bit, which only the AXI reset sets to a known value. The core reset
+issue hold bit, which only the AXI reset sets to a known value. A scan shift
+leaves every register at an arbitrary value, so both resets must be applied
+after it, as after power-up. The core reset
 leaves the AXI registers alone, and the AXI reset leaves the op port alone. An op
 dropped by a core reset never writes its destination, and the core must treat it
 as not executed. With no hold, if s is the first edge at which ``rst_n`` is

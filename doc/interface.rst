@@ -388,7 +388,9 @@ Each case below names the outcome. None is left free.
        is clear, and that value is written back to the entry.
    * - Issue hold set with ops waiting
      - Up to three ops wait, then issue in order with no loss, duplication or
-       reordering. No entry is looked up or replaced while they wait.
+       reordering. An op that enters an empty issue register during the hold
+       is looked up as it enters, and no other entry is looked up or replaced
+       while ops wait.
    * - AXI read and write of one register at the same edge
      - The read returns the old value.
    * - AXI read and write in the same cycle on different registers
@@ -435,7 +437,8 @@ stood just before edge m. An op accepted at edge a and not held enters at edge
 a + 1. A write that takes effect at edge w is therefore seen by every op
 accepted at edge w or later, and by no op accepted before it unless that op was
 held. An op that waits under the issue hold samples the value at the edge at
-which it finally enters the issue register.
+which it enters the issue register, which is during the hold when the issue
+register was empty.
 
 
 Issue hold
@@ -453,9 +456,12 @@ can be accepted at edge w + 1. It is low from edge w + 1 to edge w2 + 1 and high
 again in the cycle after edge w2 + 1, so the next op can be accepted at edge
 w2 + 2.
 
-Each op that waited has its ``result_valid`` w2 - w cycles later than it would
-have without the hold. Ops accepted after the hold follow with no gap and their
-normal latency.
+An op also enters an empty issue register while the hold is in effect, is
+looked up and samples ``LANE_ENABLE`` there, and then waits. The waiting ops
+issue in order at edges w2 + 1, w2 + 2 and w2 + 3, so their ``result_valid``
+cycles follow edges w2 + 6, w2 + 7 and w2 + 8. With ops accepted in every cycle
+that is w2 - w cycles late. Ops accepted after the hold follow with no gap and
+their normal latency.
 
 For example, with ops presented in every cycle, a hold set at edge 20 and
 cleared at edge 26:
@@ -615,7 +621,8 @@ is not touched. ``LANE_ENABLE``, ``CONTROL`` and ``OP_COUNT`` keep their values,
 and AXI transfers go on and complete as usual.
 
 A ``STATUS`` read reports busy 0 and no entries in use for any edge from s + 2
-to r.
+to r. A read at edge s + 1 still reports the state after edge s, ops that the
+reset drops included.
 
 ``op_ready`` is high in the cycle after edge r unless the hold bit is set, so the
 first op after the reset can be accepted at edge r + 1, and its
@@ -690,5 +697,6 @@ The unit is correct only when the core keeps these rules.
    and both are applied after power-up. An op dropped by a core reset never
    writes its destination, and the core must treat it as not executed.
 9. In scan shift both clocks run at 10 ns with ``scan_en`` at 1. In functional
-   mode ``scan_en`` is 0.
+   mode ``scan_en`` is 0. A scan shift leaves every register at an arbitrary
+   value, so both resets must be applied after it, as after power-up.
 10. The external paths meet the port budgets in the port table.
