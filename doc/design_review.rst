@@ -126,8 +126,9 @@ project's own.
        through the ASAP7 gating cell, so the shift paths behind the gates went
        unrepaired.
      - Minor
-     - The flow's constraints leave ``scan_en`` free, and the case values belong
-       to the sign-off modes only.
+     - The flow's constraints and the sign-off ``shift`` mode leave ``scan_en``
+       free, so the clock passes the gates and ``scan_en``'s own paths are
+       timed; only the ``func`` mode holds it, at 0.
      - Hold in the ``shift`` mode of every sign-off run, and the scan shift
        simulation
    * - R12

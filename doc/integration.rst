@@ -120,8 +120,8 @@ M6. The 123 west pins span y from about 87.3 to 134.6 um.
    * - ``scan_en``
      - in
      - ``clk``
-     - 450
-     - 0 in functional mode
+     - 3,000 in ``shift``
+     - Held at 0 in functional mode, where it is not timed
    * - ``op_valid``, ``op_high``, ``op_forward``, ``op_mask[7:0]``,
        ``op_tag[7:0]``
      - in
@@ -686,8 +686,11 @@ phase. The ports keep their 3,000 ps budgets (see Pins), against ``axi_clk`` for
 the AXI ports and bit 47 and against ``clk`` for the rest. Uncertainty and
 derates are those of the functional mode, with the 30 ps window between the clocks
 as before. The clock gates have their test enable tied to ``scan_en``, so every
-gated register shifts. In functional mode ``scan_en`` must be 0, and each
-``scan_out`` bit is then held low by a gate with ``scan_en`` at its port.
+gated register shifts. The shift constraints leave ``scan_en`` free, so its paths
+to every scan flop, clock gate and ``scan_out`` gate, and every register behind a
+clock gate, are timed in that mode. In functional mode ``scan_en`` must be 0,
+and each ``scan_out`` bit is then held low by a gate with ``scan_en`` at its
+port.
 
 The flow swaps the flops for scan flops after the floorplan and stitches the chains
 by location after placement. Once the clock tree is built it stitches each

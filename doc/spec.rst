@@ -154,10 +154,14 @@ Modes
      - 1
      - both 10 ns
 
-These ``scan_en`` values are case analysis in the sign-off modes only. The
-flow's own constraints leave ``scan_en`` free, because with ``scan_en`` held at
-1 OpenSTA propagates no clock edge through the ASAP7 gating cell and the shift
-paths behind the gates would go unrepaired.
+The ``func`` mode's constraints hold ``scan_en`` at 0 by case analysis. The
+``shift`` mode's constraints and the flow's own leave it free, and the tester
+holds it at 1. With ``scan_en`` held at 1, OpenSTA propagates no clock edge
+through the ASAP7 gating cell, so every register behind a gate would go
+untimed, and a constant ``scan_en`` starts no path, so its own paths to the
+scan flops, the gates' test enables and the ``scan_out`` gates would have no
+check. In ``shift`` they are timed against the tester's 3.0 ns like every other
+port.
 
 
 Operation
