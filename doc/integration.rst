@@ -244,8 +244,8 @@ with the block's insertion delay, so that the core's registers and the block's
 port registers see an edge together.
 
 The insertion figures below are mean register clock arrivals from the clock pin,
-as sign-off measured them in the release 1.1 build (runs top-14 and lane-18,
-commit 0de0696). The port budgets of the top count from the top's figure.
+as sign-off measured them in the build of commit 523bcb5 (runs top-18 and
+lane-21). The port budgets of the top count from the top's figure.
 
 .. list-table::
    :header-rows: 1
@@ -257,20 +257,20 @@ commit 0de0696). The port budgets of the top count from the top's figure.
      - FF
      - Run
    * - ``clk``, the top's registers
-     - 456.7 ps
-     - 339.0 ps
-     - 271.6 ps
-     - top-14
+     - 449.0 ps
+     - 330.8 ps
+     - 264.0 ps
+     - top-18
    * - ``axi_clk``, the top's registers
-     - 463.2 ps
-     - 339.9 ps
-     - 267.0 ps
-     - top-14
+     - 463.6 ps
+     - 340.3 ps
+     - 267.3 ps
+     - top-18
    * - ``clk``, tile alone, from its own clock pin
      - 250.1 ps
      - 182.5 ps
      - 145.0 ps
-     - lane-18
+     - lane-21
 
 
 Resets and the scheduler
@@ -554,7 +554,9 @@ placed MX. The table gives the corners and the boxes in the block's frame, in um
 
 The table and the contents below were made by ``scripts/keep_out_table.tcl`` from
 the databases of runs top-14 and lane-18 (commit 0de0696, release 1.1); run again
-on those of top-17 and lane-20 (commit 4f2ec49), it wrote the same report. The script takes the
+on those of top-17 and lane-20 (commit 4f2ec49), it wrote the same report, and on
+those of top-18 and lane-21 (commit 523bcb5) it passed with the counts and
+positions given here. The script takes the
 hard blockage from the tile's database, moves it by the origin and orientation of
 each tile instance in the top's database, and lists every shape of either
 database that overlaps a box. It also checks that the box in the tile holds no
@@ -673,8 +675,8 @@ Every flop is a scan flop (SDFH), and the block has 48 chains, each with its own
      - ``axi_clk``
      - 64
 
-The chain lengths are from the scan shift simulation of release 1.1 (runs
-lane-18 and top-14), and they count the spare flops. The tile's 2,993 flops
+The chain lengths are from the scan shift simulation of runs lane-21 and top-18
+(commit 523bcb5), and they count the spare flops. The tile's 2,993 flops
 (2,977 and 16 spares) form four chains of 748 or 749. The top's own chains split
 its 4,511 ``clk`` flops (37 of them spares) 15 ways, 300 or 301 each, and its 64
 ``axi_clk`` flops (one spare) form one chain. The longest chain takes 749 shift
@@ -825,22 +827,21 @@ Open items
 ==========
 
 Release 1.0 passes sign-off at both levels (lane-13 and top-13, commit 284d8a5),
-and the project's own checks pass on the same build. It holds no spares.
+and the project's own checks pass on the same build. It holds no spares. Its
+verdicts were given with ``scan_en`` held at 1 in the ``shift`` mode, which left
+``scan_en``'s own paths and the registers behind the clock gates untimed there.
 
-Release 1.1 adds the spare cells. Its first clean build at commit 0de0696 (runs
-lane-18 and top-14) passes sign-off at both levels, and the hand-off was built
-from it, but flat timing read -8.9 ps of setup at the slow corner on five scan
-inputs into the tiles. The build at commit 122d0a2 (runs lane-19 and top-15)
-drives those inputs harder and passes flat timing (+4.3 ps), but flat skew read
-108.5 ps against 100 ps, set by a spare flop in the north strip
-(``spare33_flop``, 437.4 ps late at the slow corner). The build at commit
-4f2ec49 (runs lane-20 and top-17), whose ECO balances the spare flops' taps on
-the extracted wires, passes both: flat timing +4.1 ps of setup and +4.6 ps of
-hold, flat skew 78.3 ps. Top-17's sign-off had passed 26 checks and failed none when this was written, with DRC still running. Until one build passes sign-off and
-every own check, the views to take are those of release 1.0. The figures in
-this document are from top-14 and lane-18 unless a run is named; the tiles of
-lane-19 and lane-20 have the same figures as lane-18. ``signoff/pending`` is
-empty.
+The build of commit 523bcb5 (runs lane-21 and top-18) holds release 1.1's spare
+cells and passes sign-off at both levels with ``scan_en`` free in the ``shift``
+mode, and every own check passes on it: flat timing +4.1 ps of setup and +4.6 ps
+of hold, flat skew 78.3 ps. The hand-off was built from it. Release 1.1 is not
+released. The figures in this document are from top-18 and lane-21 unless a run
+is named. ``signoff/pending`` is empty.
+
+Flat setup on the scan inputs into the tiles holds only +4.1 ps, and nine spare
+flops in the strips arrive up to 58.6 ps after the mean of the top's other
+registers (``spare30_flop``, 538.3 ps at the slow corner), before the tiles'
+latest registers, so they do not set flat skew.
 
 The monitor is not placed in either release. It goes into the boxes given under
 Monitor keep-out by a change of the block, once its views and pin list are

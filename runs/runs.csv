@@ -36,3 +36,5 @@ top-15,ifma,route,-4.3,-4.3,10.0,0,,,122d0a2,"release 1.1 build in lane-19's fol
 lane-20,ifma_lane,signoff,16.5,0.0,4.6,0,0,3160.6,4f2ec49,"release 1.1 build from an empty folder; the tile's stages and views built at 1f18be6 (nothing that the tile reads changed after), netlist equal to lane-19's and the same sign-off figures; SIGNOFF PASS 27 checks, signed off again at 4f2ec49"
 top-16,ifma,ECO,-5.4,,1.6,0,,,93b5210,"release 1.1 build in lane-20's folder; the ECO's first round balanced the spare taps by adding two delay buffers to one tap and taking out eight on six others, and its detailed route stopped on signal 11 in pin access; before the ECO the same figures as top-15 (setup -5.4 ps against the flat mean, hold +1.6 ps, 81 slew violations)"
 top-17,ifma,route,-4.2,-4.2,10.0,0,,,4f2ec49,"release 1.1 build in lane-20's folder; the ECO added two delay buffers to clk_spare_tap20 (spare33_flop 444.5 to 483.6 ps against a mean of 479.7 ps) and ran two rounds (423 + 30 cells); flow's slack against the flat mean; own checks: flat timing +4.1 ps setup +4.6 ps hold PASS, flat skew 78.3 ps PASS, SLVT, reset, tile scan shift and spare distance PASS"
+lane-21,ifma_lane,signoff,16.5,0.0,4.6,0,0,3160.6,523bcb5,"clean build from an empty folder (make -j2 signoff) with scan_en free in the shift mode; netlist and func figures as lane-20; SIGNOFF PASS 27 checks; shift setup +6,287.7 ps (scan_en to an SE pin), shift output setup +3,884.7 ps, shift hold +4.6 ps at FF; shift port-register skew 29.6 ps over all 2,993 registers (limit 500 ps)"
+top-18,ifma,signoff,5.8,0.0,9.8,0,0,3138.0,523bcb5,"clean build from an empty folder (make -j2 signoff) on lane-21's views with scan_en free in the shift mode; layout as top-17 (two delay buffers on clk_spare_tap20; 2 ECO rounds, 423 + 30 cells); SIGNOFF PASS 29 checks; reg setup +21.8 ps; output setup +5.8 ps (u_lane3/result_data[8] to result_data[200]); shift setup +5,657.9 ps (scan_en to u_lane7/scan_en), shift hold +9.8 ps at FF; IR VDD 1.346% VSS 1.498%; 173.32 mW; timed endpoints 26,957 (22,362 in top-14); own checks pass: flat timing +4.1 ps setup +4.6 ps hold, flat skew 78.3 ps in both modes, combined drop 17.12 mV"

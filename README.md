@@ -13,45 +13,48 @@ registers.
 
 ## State
 
-Release 1.0 signs off at both levels and is the release to take. Release 1.1,
-which adds spare cells for metal-only fixes and the monitor keep-out notes for
-chip integration, is not released yet. Its first clean build (0de0696, runs
-lane-18 and top-14) missed flat timing by 8.9 ps, and the next (122d0a2, runs
-lane-19 and top-15) missed flat skew, at 108.5 ps against 100 ps, on one spare
-flop in the north strip. The top's ECO now balances the spare flops' clock taps
-on the extracted wires. The build at 4f2ec49 (runs lane-20 and top-17) passes
-every own check: flat timing +4.1 ps of setup and +4.6 ps of hold, flat skew
-78.3 ps. Its tile signs off (SIGNOFF PASS, 27 checks). Its top had passed 26 of sign-off's checks (slack, clocks,
-IR, routing, LVS and mutants among them) and failed none when this was written,
-with DRC still running, so the top has no verdict yet.
+The design at commit 523bcb5 signs off at both levels in one clean build (runs
+lane-21 and top-18): SIGNOFF PASS for the tile (27 checks) and for the top (29
+checks), and every own check passes. Both sign-off modes time every register,
+gated or not: the `shift` mode leaves `scan_en` free, so its paths from the port
+to every scan flop, clock gate and `scan_out` gate are timed against the
+tester's 3,000 ps. The figures below come from that build.
 
 | level | verdict | run |
 |---|---|---|
-| `ifma_lane` | SIGNOFF PASS, 27 checks | release 1.0: lane-13; release 1.1 builds: lane-18 (0de0696), lane-19 and lane-20 (the same figures) |
-| `ifma` | SIGNOFF PASS, 29 checks | release 1.0: top-13 (284d8a5); release 1.1 build: top-14 (0de0696), on lane-18's views |
-| `ifma` | no verdict recorded: 26 checks passed, none failed, DRC still running | top-17 (4f2ec49), on lane-20's views |
+| `ifma_lane` | SIGNOFF PASS, 27 checks | lane-21 (523bcb5) |
+| `ifma` | SIGNOFF PASS, 29 checks | top-18 (523bcb5), on lane-21's views |
 
-Open in release 1.1:
+Release 1.0 is the last release. Its verdicts (lane-13, top-13) were given with
+`scan_en` held at 1 in the `shift` mode, which left `scan_en`'s own paths and the
+registers behind the clock gates untimed in that mode; it has not been signed
+off again under the present settings. Release 1.1 (spare cells for metal-only
+fixes and the monitor keep-out notes) is contained in 523bcb5 and is not
+released.
 
-* the top's sign-off verdict on top-17: DRC had not finished when this was written;
-* flat setup on the scan inputs into the tiles holds only +4.1 ps in top-17:
-  the wires run on M2 and M3 in the gaps between the tile columns (design
-  review L8);
+Open:
+
+* flat setup on the scan inputs into the tiles holds only +4.1 ps (`scan_in[13]`
+  into `u_lane3`): the wires run on M2 and M3 in the gaps between the tile
+  columns (design review L8);
 * nine spare flops on eight taps arrive 14.8 to 58.6 ps after the mean of the
   top's other registers (`spare30_flop` in the south strip at 538.3 ps, slow
   corner, late side), since the ECO only lengthens taps (design review L9).
   They come before the tiles' latest registers (545.9 ps), so they do not set
   flat skew.
 
-The causes, the fixes built and the runs are in `runs/ifma/07-release-1.1.rst`.
-`signoff/pending` is empty.
+The run records are `runs/ifma/08-shift-mode.rst` (this build),
+`runs/ifma/07-release-1.1.rst` (the release 1.1 builds and the faults they
+found, with a table against 1.0), `runs/ifma/06-release-2.rst` (release 1.0)
+and `runs/ifma/05-closure.rst`. `signoff/pending` is empty.
 
 ## Releases
 
 | release | commit | runs | build | result |
 |---|---|---|---|---|
-| 1.0 | 8fbab4a (design 284d8a5) | lane-13, top-13 | a clean checkout beside the locked limits, with an empty build folder: `make -j2 signoff SIGNOFF_JOBS=6` exited 0 after 150 minutes on 15 cores | SIGNOFF PASS at both levels (tile 27 checks, top 29); every own check passes: SLVT 0.00%, reset, scan shift through every chain, flat timing +4.9 ps setup and +8.0 ps hold, flat skew 73.4 ps, combined drop 17.05 mV (2.71% of 0.63 V); `make handoff` and `make check-handoff` pass |
-| 1.1 (not released) | design 0de0696; 122d0a2; 4f2ec49 | lane-18, top-14; lane-19, top-15; lane-20, top-17 (and the stopped attempts lane-14 to lane-17 and top-16) | each a clean checkout beside the locked limits with an empty build folder and `make -j2 signoff SIGNOFF_JOBS=6` on 15 cores: at 0de0696 it exited 2 after 248 minutes; the builds of 122d0a2 and 4f2ec49 began at an earlier commit and rebuilt the top's routing stage after each fix, keeping the other stages by their content keys | top-14: SIGNOFF PASS at both levels (tile 27 checks, top 29); flat timing -8.9 ps. Top-15: flat timing +4.3 ps, flat skew FAIL 108.5 ps. Top-17: every own check passes, run by its make target (flat timing +4.1 ps setup and +4.6 ps hold, flat skew 78.3 ps, combined drop 17.12 mV, 2.72% of 0.63 V); `make handoff` and `make check-handoff` pass; tile SIGNOFF PASS (27 checks); top sign-off not finished when written (26 checks passed, none failed, DRC running) |
+| 1.0 | 8fbab4a (design 284d8a5) | lane-13, top-13 | a clean checkout beside the locked limits, with an empty build folder: `make -j2 signoff SIGNOFF_JOBS=6` exited 0 after 150 minutes on 15 cores | SIGNOFF PASS at both levels (tile 27 checks, top 29), with `scan_en` held at 1 in the `shift` mode; every own check passes: SLVT 0.00%, reset, scan shift through every chain, flat timing +4.9 ps setup and +8.0 ps hold, flat skew 73.4 ps, combined drop 17.05 mV (2.71% of 0.63 V); `make handoff` and `make check-handoff` pass |
+| 1.1 (not released) | design 0de0696; 122d0a2; 4f2ec49 | lane-18, top-14; lane-19, top-15; lane-20, top-17 (and the stopped attempts lane-14 to lane-17 and top-16) | each a clean checkout beside the locked limits with an empty build folder and `make -j2 signoff SIGNOFF_JOBS=6` on 15 cores; the builds of 122d0a2 and 4f2ec49 began at an earlier commit and rebuilt the top's routing stage after each fix, keeping the other stages by their content keys | top-14: SIGNOFF PASS at both levels, flat timing -8.9 ps. Top-15: flat skew FAIL 108.5 ps. Top-17: every own check passes, tile SIGNOFF PASS, top sign-off stopped before DRC gave a verdict. All with `scan_en` held at 1 in the `shift` mode |
+| none (main) | 523bcb5 | lane-21, top-18 | a clean checkout beside the locked limits, with an empty build folder: `make -j2 signoff SIGNOFF_JOBS=6` exited 0 after 253 minutes on 15 cores | SIGNOFF PASS at both levels (tile 27 checks, top 29) with `scan_en` free in the `shift` mode; every own check passes; `make handoff` and `make check-handoff` pass |
 
 Release 1.1 keeps the function, RTL, clocks, ports, outlines, budgets and
 limits of 1.0 and adds:
@@ -69,51 +72,45 @@ limits of 1.0 and adds:
   "multiplier_enable stuck at 1" that sign-off's mutant run leaves standing,
   since its bench may not reach inside the design.
 
-The run records are `runs/ifma/05-closure.rst` (top-11, the first release build
-attempt), `runs/ifma/06-release-2.rst` (top-12 and top-13, release 1.0) and
-`runs/ifma/07-release-1.1.rst` (release 1.1, with the faults that the release
-1.1 build attempts found and a table against 1.0).
-
 ## Targets and results
 
-Figures come from the clean release 1.1 build at 0de0696 (runs lane-18 and
-top-14) unless stated; the flat checks and the spare distance come from the
-build at 4f2ec49 (runs lane-20 and top-17), whose tile has lane-18's figures. Release 1.0's figures are in
-`runs/ifma/06-release-2.rst`, and both releases side by side in
-`runs/ifma/07-release-1.1.rst`.
+Figures come from the clean build of 523bcb5 (runs lane-21 and top-18).
+Release 1.0's figures are in `runs/ifma/06-release-2.rst`, and release 1.0
+beside the first release 1.1 build in `runs/ifma/07-release-1.1.rst`.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| Throughput, power-virus run | 1 op per cycle | 1.000 | top-14 bench |
+| Throughput, power-virus run | 1 op per cycle | 1.000 | top-18 bench |
 | Latency, operand port to result port | at most 11 cycles | 7 cycles, every op not held | top-13 bench (the RTL is unchanged since) |
-| Setup WNS / TNS, tile | 0 | +16.5 / 0 ps at SS, both modes | lane-18 |
-| Hold WNS, tile | 0 | +4.6 ps at FF | lane-18 |
-| Setup, top, reg to reg and inputs | 0 | +16.0 ps at SS | top-14 |
-| Output setup, top | 0 | +12.7 ps at SS (`u_lane1/result_data[0]` to `result_data[64]`, functional mode) | top-14 |
-| Hold WNS, top | 0 | +8.1 ps at FF, +25.6 ps at SS, both modes | top-14 |
-| Clock-pin slew at TT | 60 ps | tile 45.8 ps, top 26.4 ps | lane-18, top-14 |
-| Port-register skew | 41.65 ps | tile 17.5 ps, top 16.5 ps | lane-18, top-14 |
-| Slew and capacitance | 320 ps; 80 ps into a tile | pass at both levels (top worst 302.5 ps) | lane-18, top-14 |
-| Static IR drop at 1.0 times power, tile | 0.6% per rail | VDD 0.489%, VSS 0.486% | lane-18 |
-| Static IR drop at 1.0 times power, top | 1.8% per rail | VDD 1.276% (8.93 mV), VSS 1.568% (10.97 mV) | top-14 |
-| Static IR drop at 1.25 times power, levels added | 3% per rail, of 0.7 V and of 0.63 V | 17.10 mV on VSS at u_lane0: 2.44% of 0.7 V, 2.71% of 0.63 V | own check on top-14 and lane-18 |
-| Flat skew, top and tiles | 100 ps | 78.3 ps, slow corner, late side (`spare15_flop` at the top, 467.6 ps, to `u_lane2/spare09_flop`, 545.9 ps) | own check on top-17 and lane-20 |
-| Flat timing, both netlists | 0 | func setup +4.1 ps at slow (`scan_in[13]` into `u_lane3`), hold +4.6 ps at fast; shift passes | own check on top-17 and lane-20 |
-| Power, power-virus window, TT | recorded | tile 18.33 mW; top with eight tiles 173.05 mW | lane-18, top-14 |
-| DRC, LVS, router violations | none | pass, pass, 0 at both levels (top: 0 judged markers in the 144 of 720 windows that sign-off draws; 187,327 markers of stock-class rules not judged) | lane-18, top-14 |
-| Hold buffers, routed | as few as the chains allow | tile 932 (857 in release 1.0); top 2,379 (2,628) | lane-18, top-14 |
-| Utilization | 52% within one point at global placement | tile 52.36% with the spares (56.4% routed) | lane-18 |
-| Tile cells (planned 28,000) | at most 56,000 | 17,275 synthesized at `FWD_DEPTH` 12, 19,572 placed | lane-18 |
-| Top's own cells (planned 15,000) | at most 30,000 | 12,076 synthesized, 21,084 placed | top-14 |
-| Spare groups, largest distance | 20 um from any cell (tile), from any register (top) | tile 16.85 um, top 16.58 um | own check on lane-20 and top-17 (the same in lane-18 and top-14) |
-| SLVT share per level | at most 28% | 0.00% at both levels | own check on lane-18 and top-14 |
-| Mutants, coverage | 85% and 70%, 90% | top 100% and 95%, lines and branches 100% | top-14, CI |
+| Setup WNS / TNS, tile | 0 | func +16.5 / 0 ps at SS; shift +3,884.7 ps (`scan_en` to `scan_out[2]`) | lane-21 |
+| Hold WNS, tile | 0 | +4.6 ps at FF, both modes | lane-21 |
+| Setup, top, reg to reg and inputs | 0 | +21.8 ps at SS | top-18 |
+| Output setup, top | 0 | +5.8 ps at SS (`u_lane3/result_data[8]` to `result_data[200]`, functional mode) | top-18 |
+| Setup, top, shift | 0 | +3,068.5 ps at SS (`scan_en` to `scan_out[28]`) | top-18 |
+| Hold WNS, top | 0 | +9.8 ps at FF, +23.3 ps at SS, both modes | top-18 |
+| Clock-pin slew at TT | 60 ps | tile 45.8 ps, top 29.0 ps | lane-21, top-18 |
+| Port-register skew | 41.65 ps in func, 500 ps in shift | tile 17.5 / 29.6 ps, top 9.5 / 59.8 ps (func / shift; in shift every register is on `scan_en`'s port path) | lane-21, top-18 |
+| Slew and capacitance | 320 ps; 80 ps into a tile | pass at both levels (into a tile: 58.0 ps at `u_lane1/issue_multiplicand[50]`) | lane-21, top-18 |
+| Static IR drop at 1.0 times power, tile | 0.6% per rail | VDD 0.489%, VSS 0.486% | lane-21 |
+| Static IR drop at 1.0 times power, top | 1.8% per rail | VDD 1.346% (9.42 mV), VSS 1.498% (10.49 mV) | top-18 |
+| Static IR drop at 1.25 times power, levels added | 3% per rail, of 0.7 V and of 0.63 V | 17.12 mV on VSS at u_lane0: 2.45% of 0.7 V, 2.72% of 0.63 V | own check on top-18 and lane-21 |
+| Flat skew, top and tiles | 100 ps | 78.3 ps in both modes, slow corner, late side (`spare15_flop` at the top, 467.6 ps, to `u_lane2/spare09_flop`, 545.9 ps) | own check on top-18 and lane-21 |
+| Flat timing, both netlists | 0 | func setup +4.1 ps at slow (`scan_in[13]` into `u_lane3`), hold +4.6 ps at fast; shift setup +3,078.7 ps, hold +4.6 ps at fast | own check on top-18 and lane-21 |
+| Power, power-virus window, TT | recorded | tile 18.33 mW; top with eight tiles 173.32 mW | lane-21, top-18 |
+| DRC, LVS, router violations | none | pass, pass, 0 at both levels (top: 0 judged markers in the 144 of 720 windows that sign-off draws; 191,442 markers of stock-class rules not judged) | lane-21, top-18 |
+| Hold buffers, routed | as few as the chains allow | tile 932 (857 in release 1.0); top 2,383 (2,628) | lane-21, top-18 |
+| Utilization | 52% within one point at global placement | tile 52.36% with the spares (56.4% routed) | lane-21 |
+| Tile cells (planned 28,000) | at most 56,000 | 17,275 synthesized at `FWD_DEPTH` 12, 19,572 placed | lane-21 |
+| Top's own cells (planned 15,000) | at most 30,000 | 12,076 synthesized, 21,009 placed | top-18 |
+| Spare groups, largest distance | 20 um from any cell (tile), from any register (top) | tile 16.85 um, top 16.58 um | own check on lane-21 and top-18 |
+| SLVT share per level | at most 28% | 0.00% at both levels | own check on lane-21 and top-18 |
+| Mutants, coverage | 85% and 70%, 90% | top 100% and 95%, lines and branches 100% | top-18, CI |
 
 Each run is listed in `runs/runs.csv` with its commit, and the runs that decided
 something have a short record under `runs/`. `runs/signoff.csv` holds the figures
-that sign-off recorded at each level in the release run. The drop maps of both levels
+that sign-off recorded at each level in lane-21 and top-18. The drop maps of both levels
 and the worst drop per rail, with the worst clock buffer on its own line, are in
-`runs/ir/`, made by `make ir-maps` from the grid solves of lane-18 and top-14.
+`runs/ir/`, made by `make ir-maps` from the grid solves of lane-21 and top-18.
 
 ## RTL freeze
 
@@ -146,7 +143,7 @@ Nothing else is fetched.
     make check-floorplan-ifma_lane check-floorplan-ifma
     make -j2 signoff           # both levels to GDS, sign-off and the own checks (hours)
     make checks                # own checks: SLVT, reset and scan simulations, flat timing, skew, IR
-    make ir-maps IR_TILE_RUN=lane-18 IR_TILE_COMMIT=0de0696 IR_TOP_RUN=top-14 IR_TOP_COMMIT=0de0696
+    make ir-maps IR_TILE_RUN=lane-21 IR_TILE_COMMIT=523bcb5 IR_TOP_RUN=top-18 IR_TOP_COMMIT=523bcb5
                                # drop maps and the worst-drop table under runs/ir/, from sign-off's solves
     make handoff               # views for chip integration under build/handoff/, after make signoff
     make test-op-count         # OP_COUNT read back over 2^21 results (about 20 s, also in make ci)
