@@ -403,8 +403,8 @@ section IR drop split.
 Power and current
 -----------------
 
-These figures come from the release 1.1 build, runs lane-18 and top-14 (commit
-0de0696), through the worst-drop table that ``make ir-maps`` writes
+These figures come from the build of commit 523bcb5, runs lane-21 and top-18,
+through the worst-drop table that ``make ir-maps`` writes
 (``runs/ir/``).
 
 .. list-table::
@@ -416,31 +416,31 @@ These figures come from the release 1.1 build, runs lane-18 and top-14 (commit
      - Run
    * - Power, power-virus window, TT, one tile
      - 18.33 mW
-     - lane-18
+     - lane-21
    * - Power, power-virus window, TT, block with eight tiles
-     - 173.05 mW
-     - top-14
+     - 173.32 mW
+     - top-18
    * - Current per rail at 0.7 V, one tile
      - 26.18 mA
-     - lane-18
+     - lane-21
    * - Current per rail at 0.7 V, block
-     - 247.22 mA
-     - top-14
+     - 247.61 mA
+     - top-18
    * - Worst bump, VDD
-     - 26.22 mA, 32.78 mA at 1.25 times
-     - top-14
+     - 26.20 mA, 32.75 mA at 1.25 times
+     - top-18
    * - Worst bump, VSS
-     - 26.03 mA, 32.53 mA at 1.25 times
-     - top-14
+     - 26.01 mA, 32.51 mA at 1.25 times
+     - top-18
    * - Drop at 1.0 times, tile, VDD and VSS
      - 3.42 mV (0.489%) and 3.40 mV (0.486%)
-     - lane-18
+     - lane-21
    * - Drop at 1.0 times, top, VDD and VSS
-     - 8.93 mV (1.276%) and 10.97 mV (1.568%)
-     - top-14
+     - 9.42 mV (1.346%) and 10.49 mV (1.498%)
+     - top-18
    * - Drop at 1.25 times, levels added, VDD and VSS
-     - 12.13 mV and 17.10 mV (2.71% of 0.63 V)
-     - lane-18 and top-14
+     - 12.13 mV and 17.12 mV (2.72% of 0.63 V)
+     - lane-21 and top-18
 
 Percentages are of 0.7 V unless stated. The worst clock buffer of each rail has a
 line of its own in the worst-drop table.

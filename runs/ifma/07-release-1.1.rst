@@ -282,6 +282,11 @@ are in ``runs/ifma_lane/lane-20-signoff.txt`` and
 ``runs/ifma/route-top-17.png``. Top-15's picture and excerpts stay under
 ``runs/ifma/`` for the record of its miss.
 
+The flow of 4f2ec49 was built again from an empty folder at 523bcb5, which
+changes only the sign-off constraints of the ``shift`` mode (runs lane-21 and
+top-18, ``runs/ifma/08-shift-mode.rst``). Its routing stage gave the same spare
+taps, ECO rounds and picture as top-17, and both levels passed sign-off.
+
 **Spare flops and the top's skew.** Sign-off's skew figure at the top rose from
 36.0 to 86.8 ps, and flat skew from 73.4 to 90.0 ps (limit 100). Both ends are
 spare flops in the strips: ``spare33_flop`` arrives at 453.6 ps and
