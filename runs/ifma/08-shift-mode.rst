@@ -116,3 +116,24 @@ pin), and sign-off's port-register skew reads 29.6 ps at SS against the shift
 limit of 500 ps (5% of 10 ns); in ``func`` it is 17.5 ps over 244 port
 registers. The crossings check now lists its items for ``shift`` as well (4
 items, 2 in lane-20). The excerpt is ``runs/ifma_lane/lane-21-signoff.txt``.
+
+After the make
+--------------
+
+* ``make handoff`` and ``make check-handoff`` pass: 16 parts, every view present
+  and read back, the ``shift`` SDC of each level read with both clocks at
+  10 ns, and both spare lists (16 tile groups, 38 top groups with 418 spares).
+* ``make ir-maps IR_TILE_RUN=lane-21 IR_TILE_COMMIT=523bcb5 IR_TOP_RUN=top-18
+  IR_TOP_COMMIT=523bcb5`` wrote ``runs/ir/`` (combined drop 17.12 mV on VSS at
+  ``u_lane0``; worst bump 26.20 mA on VDD, 32.75 mA at 1.25 times), and ``make
+  handoff`` then took the new copy; ``make check-handoff`` passed again.
+* ``scripts/keep_out_table.tcl`` passed on the final databases, with 171 signal
+  nets of the tile over the box, two of them clock nets, as the integration
+  notes give.
+* ``make picture-route-ifma`` did not run: ``xvfb-run`` is not on this machine.
+  The final stage's own picture (``runs/ifma/route.png``) was made without it.
+
+What was not done
+-----------------
+
+Release 1.0 was not signed off again under the present ``shift`` settings.
