@@ -121,8 +121,9 @@ After the make
 --------------
 
 * ``make handoff`` and ``make check-handoff`` pass: 16 parts, every view present
-  and read back, the ``shift`` SDC of each level read with both clocks at
-  10 ns, and both spare lists (16 tile groups, 38 top groups with 418 spares).
+  and read back, the ``shift`` SDC of each level read with its clocks at
+  10 ns, and both spare lists (16 tile groups with 176 spares, 38 top groups
+  with 418).
 * ``make ir-maps IR_TILE_RUN=lane-21 IR_TILE_COMMIT=523bcb5 IR_TOP_RUN=top-18
   IR_TOP_COMMIT=523bcb5`` wrote ``runs/ir/`` (combined drop 17.12 mV on VSS at
   ``u_lane0``; worst bump 26.20 mA on VDD, 32.75 mA at 1.25 times), and ``make
